@@ -252,7 +252,7 @@ module covariance (
       pending <= 64'd0;
     end else begin
       if (acc_write && count_word && cov_gnt) begin
-        count_full <= (sum_low[31:10] != 22'd0);
+        count_full <= (cov_rdata[31:10] != 22'd0) || (cov_rdata[9:0] == 10'h3ff);
       end else if (acc_write && (read_address[2][2:0] == 3'd7)) begin
         count_full <= 1'b0;
       end

@@ -437,35 +437,57 @@ module match_engine
     end
   end
 
-  // Add eight lanes per partial sum
-  logic             partial_valid;
-  logic [1:0]       partial_template;
-  logic [1:0]       partial_chunk;
-  logic [3:0][10:0] partial_sum;
-  logic [3:0][10:0] partial_next;
+  // Add four lanes per quarter sum
+  logic             quarter_valid;
+  logic [1:0]       quarter_template;
+  logic [1:0]       quarter_chunk;
+  logic [7:0][9:0]  quarter_sum;
+  logic [7:0][9:0]  quarter_next;
 
   always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      partial_next[part] = 11'd0;
-      for (int lane = 0; lane < 8; lane++) begin
-        partial_next[part] = partial_next[part] + 11'(lane_sad[8*part+lane]);
-      end
+    for (int quarter = 0; quarter < 8; quarter++) begin
+      quarter_next[quarter] = (10'(lane_sad[4*quarter]) + 10'(lane_sad[4*quarter+1])) +
+                              (10'(lane_sad[4*quarter+2]) + 10'(lane_sad[4*quarter+3]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_valid <= 1'b0;
+      quarter_valid <= 1'b0;
     end else begin
-      partial_valid <= difference_valid && stream_on;
+      quarter_valid <= difference_valid && stream_on;
     end
   end
 
   always_ff @(posedge clk) begin
     if (difference_valid) begin
-      partial_template <= difference_template;
-      partial_chunk <= difference_chunk;
-      partial_sum <= partial_next;
+      quarter_template <= difference_template;
+      quarter_chunk <= difference_chunk;
+      quarter_sum <= quarter_next;
+    end
+  end
+
+  // Add two quarter sums per partial sum
+  logic             partial_valid;
+  logic [1:0]       partial_template;
+  logic [1:0]       partial_chunk;
+  logic [3:0][10:0] partial_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= quarter_valid && stream_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quarter_valid) begin
+      partial_template <= quarter_template;
+      partial_chunk <= quarter_chunk;
+      for (int part = 0; part < 4; part++) begin
+        partial_sum[part] <= 11'(quarter_sum[2*part]) + 11'(quarter_sum[2*part+1]);
+      end
     end
   end
 
@@ -486,7 +508,7 @@ module match_engine
     if (partial_valid) begin
       sum_template <= partial_template;
       sum_chunk <= partial_chunk;
-      chunk_sum <= 13'(partial_sum[0]) + 13'(partial_sum[1]) + 13'(partial_sum[2]) + 13'(partial_sum[3]);
+      chunk_sum <= (13'(partial_sum[0]) + 13'(partial_sum[1])) + (13'(partial_sum[2]) + 13'(partial_sum[3]));
     end
   end
 

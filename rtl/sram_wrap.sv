@@ -89,7 +89,7 @@ module sram_wrap #(
     end
   end
 
-  assign fn_gnt = (owner_q == OWN_FUNC) && !bist_sel;
+  assign fn_gnt = (owner_q == OWN_FUNC);
   assign host_gnt = fn_gnt && !fn_req;
   assign bist_ready = (owner_q == OWN_BIST);
 
