@@ -636,56 +636,59 @@ Floorplan
    * - Macro area
      - 1.794 mm² (9 x 150,102 + 4 x 93,181 + 70,850 um²)
    * - Standard cells
-     - 0.852 mm² before scan at the first synthesis (the outline below was
-       derived from the estimate of 0.61 mm² after scan made before synthesis)
+     - 1.044 mm² after scan replacement, at the floorplan
    * - Core at 52% utilization
-     - about 4.62 mm², 2.82 x 1.64 mm
+     - 3.198 x 1.705 mm (5.452 mm²)
    * - Die
-     - about 3.54 x 2.36 mm (3:2)
+     - 3.918 x 2.424 mm
    * - South pad row
-     - 2.90 mm, 36 slots of 80 um, 33 used
+     - 3.28 mm, 41 slots of 80 um, 33 used
 
 Utilization is (standard-cell area + macro area) / core area, measured on the
-scan netlist at the floorplan. The core area follows as (1.794 + 0.61) / 0.52 =
-4.62 mm². With the 0.852 mm² of the first synthesis this core is at about 57%
-before scan, above the 52% at which the outline is fixed at RTL freeze. The die
+scan netlist at the floorplan by ``scripts/check_floorplan.py``. The first
+synthesis gave 58,785 logic cells against the 32,000 of the first estimate, so
+the core was sized from the measured 1.044 + 1.794 = 2.838 mm², which at 52%
+needs 5.46 mm². The core is four template macros wide (4 x 784.48 um and three
+20 um halos, 3,198 um) and 451 rows of 3.78 um high, which gives 52.1%. The die
 adds 360 um per side to the core (70 um seal-ring offset, 70 um bond pad,
-180 um pad cell and 40 um core margin), which gives 2.82 + 0.72 = 3.54 mm by
-1.64 + 0.72 = 2.36 mm. A pad edge loses two 180 um corner cells and the 140 um
-offset at each end, so the south row is 3.54 - 0.64 = 2.90 mm long,
-36 slots of 80 um. It holds the 29 signal pads of the sample, event and trigger
-ports in the previous part's order and two IO supply pairs, 33 slots in all. If
-they did not fit, the aspect ratio would give, not the order.
+180 um pad cell and 40 um core margin), so it is 3.918 x 2.424 mm. Its aspect
+ratio of 1.62 is set by the row of four macros; a 3:2 die would need a taller
+core and more area. A pad edge loses two 180 um corner cells and the 140 um
+offset at each end, so the south row is 3.92 - 0.64 = 3.28 mm long, 41 slots of
+80 um. It holds the 29 signal pads of the sample, event and trigger ports in the
+previous part's order and two IO supply pairs.
 
 The macro sizes are 784.48 x 191.34 um (512x64), 784.48 x 118.78 um (256x64)
 and 596.48 x 118.78 um (256x48). Their pins are all on one long edge (Metal2)
-and they block Metal1 to Metal4, so each macro row faces a logic channel. From
+and they block Metal1 to Metal4, so each macro row faces a logic band. From
 north to south the core holds:
 
-* T0 T1 T2 (R0, pins south), flush with the north core edge
-* engine 0's channel
-* T3 H0 H1 (MX, pins north), back to back with T4 T5 T6 (R0, pins south)
-* engine 1's channel
-* T7 H2 H3 (MX, pins north)
-* the channel for whitening, covariance and update
-* COV COEF (MX, pins north)
-* the south strip for ingress and event output, behind the south pads
+* T0 T1 T2 T3 (R0, pins south), flush with the north core edge
+* engine 0's band, about 540 um high
+* H0 H1 on the west and COEF on the east (MX, pins north), back to back with
+  H2 H3 on the west and COV on the east (R0, pins south)
+* engine 1's band, about 540 um high
+* T4 T5 T6 T7 (MX, pins north), flush with the south core edge
 
-A row of three macros is 3 x 784.48 = 2,353 um wide, which leaves 467 um of the
-core width for one logic column beside the rows. The column joins the channels
-and holds the ring, the BIST sessions and detection. Every row is 191.34 um
-high, so the five rows take 957 um of the 1,640 um core height and leave 683 um.
-Halos of 20 um sit on the macro sides where no pins face. Three or four of them
-lie across the height, which leaves 603 to 623 um for the three channels and the
-south strip, 151 to 156 um each. Across the width, 20 um at the column and 20
-or 40 um between neighbors in a row leave a column of 367 to 407 um. These are
-the tightest figures of the floorplan, and the first placement must show that
-they route. Macros sit on the placement grid, flush with the core edge where they
-touch it.
+Each engine's band faces its four template macros and its two history macros,
+so the 384 bits that an engine reads each cycle never cross another band. The
+middle rows leave a passage of about 800 um between the history macros and
+COV/COEF. Whitening, covariance and the coefficient update gather there beside
+COV and COEF, and detection, history, the ring and the BIST sessions join the
+two bands through it. Halos of 20 um sit on every macro side where no pins face,
+and a region 40 um deep in front of each macro's pins holds the logic that
+captures its read data. Macros sit on the placement grid, flush with the core
+edge where they touch it. The sample and event logic lies in engine 1's band
+and reaches the south pads across T4 to T7 on TopMetal1.
+
+An earlier arrangement with five rows of three macros and 150 um channels did
+not route (29,329 tracks of global-route overflow after detailed placement),
+because each engine channel had to carry its engine and the capture logic of
+six macros.
 
 The core supply enters through five VDD and five VSS pads on the north, east and
 west edges. On the east and west edges they sit toward the south corners,
-because the south strip carries the fast I/O logic farthest from them.
+because the sample and event logic near the south pads lies farthest from them.
 
 
 Power grid and IR drop
@@ -756,7 +759,7 @@ after the last word would take about 50 cycles and miss the target.
      - 4
    * - Adder-tree drain, SAD accumulate, best of four, accept
      - 5
-   * - Repeater stages from engine 0 to the south strip
+   * - Repeater stages from engine 0 to the south pads
      - 2
    * - Trigger map, transfer to the clk_div2 port register
      - 3

@@ -6,6 +6,20 @@ open_stage 3_2_repair
 # Legal rows for every cell
 detailed_placement
 optimize_mirroring
+
+# Drop the capture regions once their cells are legal
+# check_placement indexes rows by height and overruns its row table on regions when whole
+# rows are cut under the template macros (vector::_M_range_check).
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose
 
 # Supplies of the new cells

@@ -8,8 +8,8 @@ constrain_design
 
 # Die and core
 initialize_floorplan -site CoreSite \
-  -die_area {0 0 3540 2360} \
-  -core_area {360 359.10 3180 1999.62}
+  -die_area {0 0 3920 2424} \
+  -core_area {360 359.10 3558.24 2063.88}
 
 # Routing tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -136,15 +136,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 
 # Macro rows from north to south, with the side their pins face
-# Each row's pins face a logic channel; rows 2 and 3 stand back to back.
+# The template rows stand on the core edges and face the two engine bands. The history rows
+# and COV/COEF stand back to back in the middle, with a passage between the bands east of
+# the history macros.
 set macro_rows {
-  {T0 T1 T2}    R0 south
-  {T3 H0 H1}    MX north
-  {T4 T5 T6}    R0 south
-  {T7 H2 H3}    MX north
-  {COV COEF}    MX north
+  {T0 T1 T2 T3}   R0 south north west
+  {H0 H1 COEF}    MX north middle split
+  {H2 H3 COV}     R0 south middle split
+  {T4 T5 T6 T7}   MX north south west
 }
-set channel 155.0
 set halo 20.0
 
 # Find every SRAM and name it by its memory
@@ -166,45 +166,61 @@ if {[dict size $macros] != [llength $memory_names]} {
   utl::error FLW 2 "found [dict size $macros] SRAMs, expected [llength $memory_names]"
 }
 
-# Snap a height above the core's lower edge to a row boundary
+# Snap positions to the rows and sites
 set core [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-proc on_row {y} {
+proc row_below {y} {
   global core_bottom
-  return [expr {$core_bottom + round(($y - $core_bottom) / 3.78) * 3.78}]
+  return [expr {$core_bottom + floor(($y - $core_bottom) / 3.78 + 1e-6) * 3.78}]
 }
-proc on_site {x} {
+proc site_left_of {x} {
   global core_left
-  return [expr {$core_left + round(($x - $core_left) / 0.48) * 0.48}]
+  return [expr {$core_left + floor(($x - $core_left) / 0.48 + 1e-6) * 0.48}]
+}
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
-# Row positions, north to south: lower edges of the 191.34 um rows
-# Macro origins stay on row boundaries, so the north row sits 1.44 um below the core edge.
-set row_height 191.34
-set row_bottom(0) [expr {$core_top - $row_height - fmod($core_top - $row_height - $core_bottom, 3.78)}]
-set row_bottom(1) [on_row [expr {$row_bottom(0) - $channel - $row_height}]]
-set row_bottom(2) [on_row [expr {$row_bottom(1) - $halo - $row_height}]]
-set row_bottom(3) [on_row [expr {$row_bottom(2) - $channel - $row_height}]]
-set row_bottom(4) [on_row [expr {$row_bottom(3) - $halo - $channel - $row_height}]]
+# Heights of the rows
+# The middle boundary is set so that both engine bands are equally tall in front of the
+# history pins. Macro origins stay on row boundaries, so the middle rows stand up to one row
+# apart and the north row sits just below the core edge.
+set template_height 191.34
+set history_height 118.78
+set north_bottom [row_below [expr {$core_top - $template_height}]]
+set south_top [expr {$core_bottom + $template_height}]
+set middle [row_below [expr {($north_bottom + $south_top) / 2.0}]]
 
-# Place each row from the west core edge, one halo apart
-set index 0
-foreach {memories orientation facing} $macro_rows {
+# Place the rows: from the west edge, and in split rows the last macro on the east edge
+foreach {memories orientation facing where fill} $macro_rows {
   set x $core_left
+  set count 0
   foreach memory $memories {
     set inst [dict get $macros $memory]
-    set master [$inst getMaster]
-    set width [ord::dbu_to_microns [$master getWidth]]
-    set height [ord::dbu_to_microns [$master getHeight]]
-    # Lower edges of a row line up; a shorter macro leaves more channel above its pins.
-    place_macro -macro_name [$inst getName] -location [list $x $row_bottom($index)] \
-      -orientation $orientation -exact
-    puts "flow: $memory [$inst getName] at $x $row_bottom($index) $orientation, pins $facing"
-    set x [on_site [expr {$x + $width + $halo}]]
+    lassign [size_of $inst] width height
+    incr count
+    if {$fill eq "split" && $count == [llength $memories]} {
+      set x [site_left_of [expr {$core_right - $width}]]
+    }
+    switch $where {
+      north  { set y $north_bottom }
+      south  { set y $core_bottom }
+      middle {
+        if {$orientation eq "MX"} {
+          set y $middle
+        } else {
+          set y [row_below [expr {$middle - $height}]]
+        }
+      }
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    puts "flow: $memory [$inst getName] at $x $y $orientation, pins $facing"
+    set x [site_left_of [expr {$x + $width + $halo + 0.479}]]
   }
-  incr index
 }
 
 # Stop on an illegal macro: outside the core, off the grid or overlapping another
@@ -232,7 +248,6 @@ foreach inst $placed {
 puts "flow: [llength $placed] macros inside the core, on the grid, apart"
 
 # Halos: hard blockages beside and behind the macros where no pins face
-set core_right [ord::dbu_to_microns [$core xMax]]
 foreach memory [dict keys $macros] {
   set inst [dict get $macros $memory]
   set box [$inst getBBox]
@@ -242,9 +257,9 @@ foreach memory [dict keys $macros] {
   set top [ord::dbu_to_microns [$box yMax]]
   create_blockage -region [list [expr {max($core_left, $left - $halo)}] $bottom \
                                 [expr {min($core_right, $right + $halo)}] $top]
-  if {[$inst getOrient] eq "MX"} {
+  if {[$inst getOrient] eq "MX" && $bottom > $core_bottom} {
     create_blockage -region [list $left [expr {max($core_bottom, $bottom - $halo)}] $right $bottom]
-  } elseif {$top < $core_top} {
+  } elseif {[$inst getOrient] eq "R0" && $top < $core_top} {
     create_blockage -region [list $left $top $right [expr {min($core_top, $top + $halo)}]]
   }
 }

@@ -54,12 +54,16 @@ FLOORPLAN_FACTS := $(FLOW_BUILD)/reports/2_1_floorplan.floorplan.json $(FLOW_BUI
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	python3 scripts/check_floorplan.py $(FLOORPLAN_FACTS)
 
-# The check must catch a macro whose pins face away from its channel
-check-floorplan-fault:
-	@mkdir -p $(FLOW_BUILD)
-	@set -o pipefail; if python3 scripts/check_floorplan.py tests/cases/floorplan/mirrored_macro.json | tee $(FLOW_BUILD)/check_floorplan_fault.log; then \
+# The check must catch a macro whose pins face away from its band
+# The bad input is the floorplan's own export with T3 mirrored.
+MIRRORED_FACTS := $(FLOW_BUILD)/reports/mirrored_macro.json
+check-floorplan-fault: $(FLOW_BUILD)/2_1_floorplan.odb
+	python3 -c 'import json, sys; facts = json.load(open(sys.argv[1])); \
+	  [macro.update(orient="MX") for macro in facts["macros"] if "g_mem\\[3\\]" in macro["name"]]; \
+	  json.dump(facts, open(sys.argv[2], "w"), indent=1)' $(FLOW_BUILD)/reports/2_1_floorplan.floorplan.json $(MIRRORED_FACTS)
+	@set -o pipefail; if python3 scripts/check_floorplan.py $(MIRRORED_FACTS) | tee $(FLOW_BUILD)/check_floorplan_fault.log; then \
 	  echo "check-floorplan-fault: the mirrored macro passed"; exit 1; fi
-	@grep -q "FAIL: T3 orientation R0" $(FLOW_BUILD)/check_floorplan_fault.log
+	@grep -q "FAIL: T3 orientation MX" $(FLOW_BUILD)/check_floorplan_fault.log
 	@echo "check-floorplan-fault: the mirrored macro was caught"
 
 # Continuous integration through global placement

@@ -52,6 +52,19 @@ proc set_routing {} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+
+  # Keep the global router off the pad ring and the strip outside it, where it would
+  # otherwise detour around the crowded core
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set ring 300.0
+  foreach region [list [list 0 0 $width $ring] [list 0 [expr {$height - $ring}] $width $height] \
+                       [list 0 0 $ring $height] [list [expr {$width - $ring}] 0 $width $height]] {
+    foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+  }
 }
 
 # Open the previous stage's database

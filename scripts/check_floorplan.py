@@ -10,8 +10,8 @@ import sys
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 HALO_UM = 20.0
-CHANNEL_MIN_UM = 140.0
-COLUMN_RANGE_UM = (360.0, 410.0)
+BAND_MIN_UM = 450.0
+PASSAGE_MIN_UM = 600.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_LAYER = "TopMetal2"
 
@@ -38,11 +38,10 @@ PORT_SIDES = [
 # Memories by their host number, and the orientation of their floorplan row
 MEMORY_NAMES = ["T0", "T1", "T2", "T3", "T4", "T5", "T6", "T7", "H0", "H1", "H2", "H3", "COV", "COEF"]
 ORIENTATIONS = {
-    "T0": "R0", "T1": "R0", "T2": "R0",
-    "T3": "MX", "H0": "MX", "H1": "MX",
-    "T4": "R0", "T5": "R0", "T6": "R0",
-    "T7": "MX", "H2": "MX", "H3": "MX",
-    "COV": "MX", "COEF": "MX",
+    "T0": "R0", "T1": "R0", "T2": "R0", "T3": "R0",
+    "H0": "MX", "H1": "MX", "COEF": "MX",
+    "H2": "R0", "H3": "R0", "COV": "R0",
+    "T4": "MX", "T5": "MX", "T6": "MX", "T7": "MX",
 }
 
 # Flops that must stay out of the chains
@@ -156,8 +155,8 @@ def check_macros(facts, check):
         else:
             blockers = [b[1] for b in boxes if b[1] >= box[3] - 1e-6 and b[0] < box[2] and b[2] > box[0]]
             channel = min(blockers + [core[3]]) - box[3]
-        check.expect(channel >= CHANNEL_MIN_UM,
-                     f"{name} pins face {'south' if pins_south else 'north'} into a {channel:.1f} um channel")
+        check.expect(channel >= BAND_MIN_UM,
+                     f"{name} pins face {'south' if pins_south else 'north'} into a {channel:.1f} um band")
 
         # Halos on every side without pins, unless the side is the core edge
         sides = {
@@ -173,11 +172,12 @@ def check_macros(facts, check):
                 continue
             check.expect(covered(strip, keepouts), f"{name} keep-out on its {side} side")
 
-    # Side column beside the rows of three
-    right = max(m["box"][2] for m in facts["macros"])
-    column = core[2] - right - HALO_UM
-    check.expect(COLUMN_RANGE_UM[0] <= column <= COLUMN_RANGE_UM[1],
-                 f"side column {column:.1f} um wide, {COLUMN_RANGE_UM[0]:.0f} to {COLUMN_RANGE_UM[1]:.0f} um")
+    # Passage between the bands, east of the history macros
+    middle = [macros[name]["box"] for name in ("H0", "H1", "H2", "H3", "COV", "COEF") if name in macros]
+    history_east = max(box[2] for box in middle if box[0] < (core[0] + core[2]) / 2)
+    update_west = min(box[0] for box in middle if box[0] >= (core[0] + core[2]) / 2)
+    passage = update_west - history_east - 2 * HALO_UM
+    check.expect(passage >= PASSAGE_MIN_UM, f"passage between the bands {passage:.1f} um wide, at least {PASSAGE_MIN_UM:.0f} um")
 
 
 def check_pads(facts, check):
