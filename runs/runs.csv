@@ -10,3 +10,6 @@ place_2,7517b05+,detailed placement,0.043,0.000,-0.276,123289,,,"overflow with 2
 place_3,7517b05+,global placement,-2.848,-461.966,-0.292,,,1029476,"clean make place on the plan's die, utilization 61.0%"
 place_3,7517b05+,repair,-1.088,-5.274,-0.288,,,,"worst path u_covariance.read_address to count_full, 35 logic levels"
 place_3,7517b05+,detailed placement,-1.078,-7.048,-0.288,29329,,1153494,"10 rip-up rounds; utilization 63.7% after repair"
+place_4,135efcd,global placement,-0.131,-0.135,-0.293,,,,"two engine bands; core 3.198 x 1.705 mm, utilization 52.1% at the floorplan"
+place_4,135efcd,repair,-0.024,-0.024,-0.275,,,,"worst path u_coef_update.mu to operand_d"
+place_4,135efcd,detailed placement,0.007,0.000,-0.285,500,,1160439,"10 rip-up rounds; utilization 54.2% after repair"

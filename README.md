@@ -9,26 +9,26 @@ absolute differences, refines the accepted template by sign-LMS, and reports an
 fourteen single-port SRAMs, a pad ring of 71 pads and a daisy-chained control
 ring. The design is built flat as one level, `cocoon`.
 
-![Placed chip, 3.54 x 2.36 mm](doc/images/placement.png)
+![Placed chip, 3.92 x 2.42 mm](doc/images/placement.png)
 
-The picture is the global placement of the trial netlist (run record
-`runs/trial_placement.rst`). The chip is not signed off: it has been taken
-through placement only.
+The picture is the detailed placement of run place_4 (`runs/place-bands.rst`),
+with the template macros on the north and south core edges and the two engine
+bands between them. The chip is not signed off.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Trigger latency at most 48 core cycles, uncontended | 23 cycles (RTL) | bench run `latency` |
+| Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | bench run `latency`, commit f840ffa |
 | No dropped sample in the sustained workload | 0 dropped (RTL) | bench run `workload` |
-| Setup clean at the slow corner, 117.5 MHz | -1.078 ns WNS, -7.048 ns TNS after detailed placement, ideal clocks (open) | `make place`, run place_3 in `runs/runs.csv` |
-| No global-route overflow at placement | 29,329 tracks of overflow, 10 rip-up rounds (open) | run place_3, `runs/place-congestion.rst` |
+| Setup clean at the slow corner, 117.5 MHz | +0.007 ns WNS after detailed placement, ideal clocks | `make place`, run place_4 in `runs/runs.csv` |
+| No global-route overflow at placement | 500 tracks of overflow, 10 rip-up rounds (open) | run place_4, `runs/place-bands.rst` |
 | Hold clean at both corners, every mode | not yet measured after a clock tree | |
-| Core utilization 52% | 61.0% at the plan's die (open) | `make check-floorplan` |
+| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_4, `make check-floorplan` |
 | Static IR at most 2% per rail at 1.25 times the power | not yet measured | |
 | Hold buffers under 10% of cell area | not yet measured | |
 | Eight scan chains balanced within 5% | scan flops replaced, chains not yet stitched | |
-| Bench catches 85% of mutants, 70% in control logic | 28 of 30, 19 of 20 | `signoff run ... --only mutants` |
+| Bench catches 85% of mutants, 70% in control logic | 29 of 30, 20 of 20 | `signoff run ... --only mutants`, commit f840ffa |
 | Size about 32,000 cells | 58,785 logic cells, 8,151 flip-flops (MATCH_LANES = 64) | `make synth` |
 
 Figures from the RTL rest on the kit's behavioural SRAM models. Timing figures
