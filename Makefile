@@ -26,6 +26,7 @@ lint:
 
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/scan.mk
 
 # Formal proof of the shift phase sequence
 .PHONY: formal

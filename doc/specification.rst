@@ -361,7 +361,43 @@ fast corner.
 
 The clk pad feeds one tree. Four clock gates at its root give the four shift
 groups ``clk_g[0]`` to ``clk_g[3]``. Units are assigned to the groups in the
-RTL so that the four groups' flop counts lie within 5% of each other.
+RTL so that the four groups' flop counts lie within 5% of each other. The flow
+stitches two chains in each group by placement, chains 2k and 2k+1 in group k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Group
+     - Units
+     - Scan flops
+     - Chains
+   * - 0
+     - engine 0, T0 to T3 and H0 with their BIST controllers, history
+     - 2,129
+     - 1,065 and 1,064
+   * - 1
+     - engine 1, T4 to T7 and COV with their BIST controllers
+     - 2,069
+     - 1,035 and 1,034
+   * - 2
+     - whitening, detection, covariance, coefficient update, COEF and its
+       BIST controller, the FIFO's read side
+     - 2,078
+     - 1,039 and 1,039
+   * - 3
+     - ring (core side and, through the test mux, the ring_clk side), host
+       access, BIST sessions, event output, H1 to H3 with their BIST
+       controllers, and through the test muxes the FIFO's write side and the
+       event port
+     - 2,055
+     - 1,028 and 1,027
+
+The counts come from the scan stage of run place_5. They lie within 3.5% of
+each other, and the chains within 3.6%. The FIFO's 113 write-side flops capture
+on the falling edge, so they lead chain 6, and three lockup latches join the
+ring and event-port branches of group 3 to its root branch. The phase counter
+and the 20 synchronizer first stages keep plain flops.
 
 
 Modes and case analysis

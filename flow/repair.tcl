@@ -9,7 +9,11 @@ detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 
 # Slew, capacitance, fanout and long wires
+# test_mode is constant in the flow's constraints, which hides its net from repair, so it is
+# freed for this step only. Its test muxes, reset bypasses and scan outputs need a buffered net.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 # Setup at the slow corner; hold waits for the clock tree
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10

@@ -202,7 +202,7 @@ module cocoon_core
   logic [1:0]       snip_ack;
 
   detect u_detect (
-    .clk             (clk_group[3]),
+    .clk             (clk_group[2]),
     .rst_n           (rst_core_n),
     .stream_on       (stream_on),
     .thr             (cfg.thr),
@@ -239,7 +239,7 @@ module cocoon_core
   logic [31:0]       nz_data;
 
   history u_history (
-    .clk         (clk_group[3]),
+    .clk         (clk_group[0]),
     .rst_n       (rst_core_n),
     .vec_valid   (vec_valid),
     .vec_group   (vec_group),
@@ -535,7 +535,7 @@ module cocoon_core
   assign status.cfg_valid = cfg_valid;
 
   // SRAMs with their BIST controllers
-  localparam int MEM_GROUP [MEMS] = '{0, 0, 0, 0, 1, 1, 1, 1, 3, 3, 3, 3, 2, 2};
+  localparam int MEM_GROUP [MEMS] = '{0, 0, 0, 0, 1, 1, 1, 1, 0, 3, 3, 3, 1, 2};
   localparam int MEM_WORDS [MEMS] = '{512, 512, 512, 512, 512, 512, 512, 512, 256, 256, 256, 256, 512, 256};
   localparam int MEM_BITS [MEMS] = '{64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 64, 48};
 

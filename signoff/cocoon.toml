@@ -2,6 +2,19 @@ include = "signoff/cocoon.limits.toml"
 design = "design.json"
 patience = 4
 
+# Power workload: the functional burst by default; the shift and BIST variants set these
+[vars]
+workload = "workload"
+power_mode = "func"
+power_from = "burst_start_ns"
+power_to = "burst_end_ns"
+
+[power]
+mode = "$power_mode"
+workload = "test=$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/cocoon/1_synth.v"
 odb = "build/cocoon/6_final.odb"
@@ -77,6 +90,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after placement; the test controls are 0 in functional mode"
+
+# Lockup latches where a chain passes between clock branches of its group
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one branch of its group's clock to another keeps the shifted bit for half a cycle in a lockup latch, so the branches' skew cannot cost shift hold"
 
 # Resets assert asynchronously and release through two-flop synchronizers
 [[crossing]]

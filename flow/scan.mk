@@ -1,0 +1,44 @@
+# Scan chains: stitching, chain check and shift simulation
+
+SCAN_CHAINS := $(FLOW_BUILD)/reports/3_4_scan.chains.json
+SCAN_NETLIST ?= $(FLOW_BUILD)/3_4_scan.v
+SCAN_SIM := $(BUILD)/scan_sim
+
+.PHONY: scan check-chains check-chains-fault sim-scan sim-scan-fault
+
+# Chains stitched by placement, with the chain file and a netlist beside the database
+$(eval $(call stage,3_4_scan,$(FLOW_BUILD)/3_3_place.odb,scan,))
+$(SCAN_CHAINS) $(FLOW_BUILD)/3_4_scan.v: $(FLOW_BUILD)/3_4_scan.odb
+scan: $(FLOW_BUILD)/3_4_scan.odb
+
+# Chain count, groups, balance and ends, traced again in the netlist
+check-chains: $(SCAN_CHAINS) $(SCAN_NETLIST)
+	python3 scripts/check_chains.py $(SCAN_CHAINS) --netlist $(SCAN_NETLIST)
+
+# The check must catch unbalanced chains, a chain that ends on a synchronizer and one that
+# crosses a group
+check-chains-fault:
+	@mkdir -p $(BUILD)
+	@set -o pipefail; for case in unbalanced:"chain lengths within 5%" \
+	    synchronizer_end:"chain 5 does not end on synchronizer second stage" \
+	    crossing:"chain 2 stays in group 1"; do \
+	  name=$${case%%:*}; message=$${case#*:}; log=$(BUILD)/check_chains_$$name.log; \
+	  if python3 scripts/check_chains.py tests/cases/scan/$$name.chains.json > $$log; then \
+	    cat $$log; echo "check-chains-fault: the $$name case passed"; exit 1; fi; \
+	  grep -F "FAIL: $$message" $$log || { cat $$log; echo "check-chains-fault: no '$$message' for $$name"; exit 1; }; \
+	done
+	@echo "check-chains-fault: every bad chain file was caught"
+
+# Flush every chain with the staggered group clocks
+sim-scan: $(SCAN_CHAINS) $(SCAN_NETLIST)
+	python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(SCAN_SIM)
+
+# The simulation must fail when chain 3 skips one of its flops, and only on that chain
+sim-scan-fault: $(SCAN_CHAINS) $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_SIM)_fault
+	@set -o pipefail; if python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(SCAN_SIM)_fault \
+	    --break-chain 3 | tee $(SCAN_SIM)_fault/run.log; then \
+	  echo "sim-scan-fault: the broken chain flushed"; exit 1; fi
+	@grep -Eq "scan_tb: chain 3 length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches" $(SCAN_SIM)_fault/run.log
+	@test $$(grep -Ec "scan_tb: chain [0-9] length [0-9]+, [0-9]+ bits compared, 0 mismatches" $(SCAN_SIM)_fault/run.log) -eq 7
+	@echo "sim-scan-fault: the broken chain was caught"
