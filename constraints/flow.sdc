@@ -9,4 +9,4 @@ unset_case_analysis [get_ports scan_en]
 
 # Time the scan enable as a one-cycle input, so that its tree is built for the core clock.
 # The tester holds it for whole shift and capture phases.
-set_input_delay -clock clk 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports scan_en]

@@ -20,35 +20,59 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n smp_rst_n ring_rst_n}]
 
 source [file join [file dirname [info script]] common.sdc]
+source /opt/signoff/sdc.tcl
 
 # Chains 2k and 2k+1 run in group k, so their ports follow that group's shift clock
-set_input_delay -clock shift_clk0 -max 16.0 [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay -clock shift_clk0 -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
-set_output_delay -clock shift_clk0 -max 16.0 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay -clock shift_clk0 -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
-set_input_delay -clock shift_clk1 -max 16.0 [get_ports {scan_in[2] scan_in[3]}]
-set_input_delay -clock shift_clk1 -min 0.0 [get_ports {scan_in[2] scan_in[3]}]
-set_output_delay -clock shift_clk1 -max 16.0 [get_ports {scan_out[2] scan_out[3]}]
-set_output_delay -clock shift_clk1 -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
-set_input_delay -clock shift_clk2 -max 16.0 [get_ports {scan_in[4] scan_in[5]}]
-set_input_delay -clock shift_clk2 -min 0.0 [get_ports {scan_in[4] scan_in[5]}]
-set_output_delay -clock shift_clk2 -max 16.0 [get_ports {scan_out[4] scan_out[5]}]
-set_output_delay -clock shift_clk2 -min 0.0 [get_ports {scan_out[4] scan_out[5]}]
-set_input_delay -clock shift_clk3 -max 16.0 [get_ports {scan_in[6] scan_in[7]}]
-set_input_delay -clock shift_clk3 -min 0.0 [get_ports {scan_in[6] scan_in[7]}]
-set_output_delay -clock shift_clk3 -max 16.0 [get_ports {scan_out[6] scan_out[7]}]
-set_output_delay -clock shift_clk3 -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
+# and count from the mean arrival on that group's branch
+set group_clock [at_mean_arrival shift_clk0]
+set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
+
+set group_clock [at_mean_arrival shift_clk1]
+set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[2] scan_in[3]}]
+set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
+
+set group_clock [at_mean_arrival shift_clk2]
+set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[4] scan_in[5]}]
+set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[4] scan_in[5]}]
+set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[4] scan_out[5]}]
+set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[4] scan_out[5]}]
+
+# Chain 6 starts on the sample FIFO's falling-edge flops, so its input follows that edge
+set group_clock [at_mean_arrival shift_clk3]
+set_input_delay {*}$group_clock -clock_fall -max 16.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$group_clock -clock_fall -min 0.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
 
 # The test muxes put the sample, ring and event-port domains on group 3. The sample port
 # captures on the falling edge, so the tester drives these inputs from that edge.
+set last_group_clock [at_mean_arrival shift_clk3]
 set functional_inputs [get_ports {smp_clk smp_frame smp_valid smp_data[*] ring_clk ring_cs ring_di}]
-set_input_delay -clock shift_clk3 -clock_fall -max 16.0 $functional_inputs
-set_input_delay -clock shift_clk3 -clock_fall -min 0.0 $functional_inputs
+set_input_delay {*}$last_group_clock -clock_fall -max 16.0 $functional_inputs
+set_input_delay {*}$last_group_clock -clock_fall -min 0.0 $functional_inputs
 set functional_outputs [get_ports {evt_valid evt_data[*] trig[*] ring_do}]
-set_output_delay -clock shift_clk3 -max 16.0 $functional_outputs
-set_output_delay -clock shift_clk3 -min 0.0 $functional_outputs
+set_output_delay {*}$last_group_clock -max 16.0 $functional_outputs
+set_output_delay {*}$last_group_clock -min 0.0 $functional_outputs
 
 # Held inputs, timed against the first group
+set first_group_clock [at_mean_arrival shift_clk0]
 set held_inputs [get_ports {test_mode scan_en rst_n smp_rst_n ring_rst_n}]
-set_input_delay -clock shift_clk0 -max 16.0 $held_inputs
-set_input_delay -clock shift_clk0 -min 0.0 $held_inputs
+set_input_delay {*}$first_group_clock -max 16.0 $held_inputs
+set_input_delay {*}$first_group_clock -min 0.0 $held_inputs
+
+# scan_en = 1 selects SCD inside every scan flop, so no D pin is captured while the chains
+# shift, but the timer still checks D against each group's clock. These checks are cut. The
+# shift path itself (SCD) stays timed, and the chain flush simulation on the final netlist
+# shows every chain shifting with the staggered clocks.
+set functional_data {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
+  lappend functional_data "[get_full_name $cell]/D"
+}
+set_false_path -to [get_pins $functional_data]

@@ -72,6 +72,9 @@ proc open_stage {name} {
   global build
   puts "flow: reading $build/$name.odb"
   read_db $build/$name.odb
+
+  # Port budgets count from the tree's mean arrival once the tree is built
+  set ::clock_tree_built [expr {[string compare $name 4] > 0}]
   constrain_design
   set_routing
 }

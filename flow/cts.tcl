@@ -1,0 +1,397 @@
+# Clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The stage reads the stitched scan database where there is one; CTS_INPUT names another
+set cts_input 3_3_place
+if {[file exists $build/3_4_scan.odb]} {
+  set cts_input 3_4_scan
+}
+if {[info exists ::env(CTS_INPUT)]} {
+  set cts_input $::env(CTS_INPUT)
+}
+set start [clock seconds]
+open_stage $cts_input
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Latency of a clock pin's rising edge at one corner, in ns
+proc clock_latency {pin corner side} {
+  set latency ""
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop\\)" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e9}]
+    if {$latency eq "" || ($side eq "max" && $arrival > $latency) || ($side eq "min" && $arrival < $latency)} {
+      set latency $arrival
+    }
+  }
+  $paths finish
+  return $latency
+}
+
+# Nets and register clock pins of one group gate's branch
+proc group_branch {gate} {
+  set nets {}
+  set registers {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          set output [$inst findITerm X]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[string match sg13g2_*df* $master]} {
+          lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $nets $registers]
+}
+
+# Mean, least and largest register latency of a branch at one corner
+proc branch_latency {registers corner side} {
+  set latencies [lmap pin $registers {clock_latency $pin $corner $side}]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  return [list $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+proc report_branches {gates} {
+  foreach gate $gates {
+    lassign [group_branch $gate] nets registers
+    lassign [branch_latency $registers slow max] slow_mean slow_min slow_max
+    lassign [branch_latency $registers fast min] fast_mean fast_min fast_max
+    puts [format "flow: branch %s registers %d slow mean %.3f skew %.3f fast mean %.3f skew %.3f ns" \
+      [$gate getName] [llength $registers] $slow_mean [expr {$slow_max - $slow_min}] \
+      $fast_mean [expr {$fast_max - $fast_min}]]
+  }
+}
+
+# Take the SRAM clock pins off their group nets
+# The tree builder would balance them with the registers. They are hung on a higher level of
+# their own group's branch once it is built, so that A_DIN and A_BM get their hold time.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm A_CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set macro_gates $inst [$iterm getInst]
+    }
+  }
+  [$inst findITerm A_CLK] disconnect
+  [$inst findITerm A_BIST_CLK] disconnect
+}
+puts "flow: [dict size $macro_gates] SRAM clock pin pairs set aside"
+
+# Build the tree
+# One tree runs from the clk pad through the four group gates, the test muxes and the divider.
+# The kit's Liberty allows a fanout of 8, clock nets included, so leaves take at most 8 sinks
+# and trunks are buffered every 200 um. Trunks that steer around the macro rows left a tenth
+# of group 0 about 0.6 ns late, so they cross them, and detailed placement moves the few
+# buffers that land on a macro. Non-default rules are left off because repair_timing stops
+# on them in this OpenROAD (ODB-0445).
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+  -no_obstruction_aware -repair_clock_nets -apply_ndr none
+report_cts -out_file $reports/4_1_cts.cts.rpt
+estimate_parasitics -placement
+
+# Share out tree nets above the fanout limit
+# Where a domain's registers sit close together the tree builder stops at its root buffer and
+# drives every leaf from it (32 loads on the sample clock). Their loads go to buffers of 8,
+# in order of x, so every leaf of that tree gets the same extra level.
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set pins {}
+    set x 0
+    set y 0
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      set iterm [lindex $load 1]
+      lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+      -buffer_name clock_split -net_name clock_split
+  }
+  puts "flow: [llength $loads] loads of [$net getName] shared out among buffers of 8"
+}
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+sta::worst_slack -max
+
+# Group branches as built
+set gates [lmap group {0 1 2 3} {$block findInst u_core.u_clock_reset.u_gate$group.u_cell}]
+puts "flow: branches as built"
+report_branches $gates
+
+# Balance the four group branches
+# The tree builder balances each gate's branch alone, and group 3 spreads over the whole core.
+# Buffers ahead of an early gate's clock pin bring its mean arrival at the slow corner within
+# half a buffer delay of the latest branch. The first buffer measures the step.
+proc delay_gate {gate count} {
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance -net_name clock_balance
+  }
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
+set means {}
+foreach gate $gates {
+  lassign [group_branch $gate] nets registers
+  dict set means $gate [lindex [branch_latency $registers slow max] 0]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach gate $gates {
+  lassign [group_branch $gate] nets registers
+  set deficit [expr {$latest - [dict get $means $gate]}]
+  set count 0
+  set step 0.1
+  while {$deficit > $step / 2 && $count < 40} {
+    set batch [expr {$count == 0 ? 1 : max(1, round($deficit / $step))}]
+    delay_gate $gate $batch
+    incr count $batch
+    set remaining [expr {$latest - [lindex [branch_latency $registers slow max] 0]}]
+    set step [expr {max(0.02, ($deficit - $remaining) / $batch)}]
+    set deficit $remaining
+  }
+  puts [format "flow: %d buffers ahead of %s, %.3f ns short of the latest branch" $count [$gate getName] $deficit]
+}
+puts "flow: branches balanced"
+report_branches $gates
+
+# Hang the SRAM clock pins 0.5 ns ahead of their group's registers
+# Each macro gets its own buffer beside its clock pins, fed from the branch net whose arrival
+# comes closest to that target. Nets near the macro are preferred, and no net goes past the
+# fanout limit or feeds another macro. The new buffer is taken as 0.15 ns plus 0.3 ns per mm
+# of wire from the net's driver. Nets are chosen on the balanced tree before any is changed,
+# and chosen again once the buffer's own delay is measured for each macro.
+proc pick_net {nets target pin_x pin_y local_delay extra_loads} {
+  set best ""
+  set best_cost 1e9
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set added [expr {[dict exists $extra_loads $net] ? [dict get $extra_loads $net] : 0}]
+    if {[llength [$net getITerms]] - 1 + $added >= 8} continue
+    if {"1" in [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+    set arrival [clock_latency "[[$driver getInst] getName]/X" slow max]
+    if {$arrival eq ""} continue
+    set estimate [expr {$arrival + $local_delay + $distance * 0.0003}]
+    set cost [expr {abs($estimate - $target) + $distance * 0.0005}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc net_arrival {net} {
+  return [clock_latency "[[[$net getFirstOutput] getInst] getName]/X" slow max]
+}
+
+set sram_lead 0.5
+set extra_loads {}
+set hangers {}
+dict for {inst gate} $macro_gates {
+  lassign [group_branch $gate] nets registers
+  set target [expr {[lindex [branch_latency $registers slow max] 0] - $sram_lead}]
+  set pin_box [[$inst findITerm A_CLK] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set net [pick_net $nets $target $pin_x $pin_y 0.15 $extra_loads]
+  dict incr extra_loads $net
+  lappend hangers [list $inst $gate $net $target $pin_x $pin_y]
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffers {}
+foreach hanger $hangers {
+  lassign $hanger inst gate net target pin_x pin_y
+  set name sram_clock_[llength $buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  [$inst findITerm A_CLK] connect $leaf
+  [$inst findITerm A_BIST_CLK] connect $leaf
+  set box [$inst getBBox]
+  if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+    $buffer setLocation $pin_x [expr {[$box yMin] - 4000}]
+  } else {
+    $buffer setLocation $pin_x [expr {[$box yMax] + 4000}]
+  }
+  $buffer setPlacementStatus PLACED
+  lappend buffers $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max
+
+# Choose again with each macro's measured buffer delay
+set moved 0
+foreach hanger $hangers buffer $buffers {
+  lassign $hanger inst gate net target pin_x pin_y
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+  set local_delay [expr {[clock_latency [$inst getName]/A_CLK slow max] - [net_arrival $net] - $distance * 0.0003}]
+  lassign [group_branch $gate] nets registers
+  dict incr extra_loads $net -1
+  set better [pick_net $nets $target $pin_x $pin_y $local_delay $extra_loads]
+  dict incr extra_loads $better
+  if {$better ne $net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $better
+    incr moved
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack -max
+puts "flow: $moved SRAM clock buffers moved to another net"
+
+# Report each SRAM's lead on its group
+proc report_sram_lead {macro_gates} {
+  dict for {inst gate} $macro_gates {
+    lassign [group_branch $gate] nets registers
+    set pin [$inst getName]/A_CLK
+    set slow_lead [expr {[lindex [branch_latency $registers slow max] 0] - [clock_latency $pin slow max]}]
+    set fast_lead [expr {[lindex [branch_latency $registers fast min] 0] - [clock_latency $pin fast min]}]
+    puts [format "flow: SRAM %s on %s ahead by %.3f ns slow, %.3f ns fast" \
+      [$inst getName] [$gate getName] $slow_lead $fast_lead]
+  }
+}
+report_sram_lead $macro_gates
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Setup, then hold at both corners
+# The flow constraints leave scan_en free, so shift paths are repaired with the functional ones.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05
+
+# Delay the event port's data behind its forwarded clock
+# evt_clk leaves through the event mux and its own pad, so at the fast corner the data pads
+# switch about 0.2 ns before the clock pad against a hold budget of 0 ns. With both corners
+# loaded the forwarded clock's latency mixes them, so repair cannot judge these ports. Each
+# data pad gets one delay cell instead (about 0.3 ns fast and 0.7 ns slow, where the ports
+# have about 7 ns of setup slack).
+foreach pin [get_pins {pad_evt_valid/c2p g_evt_data*.pad/c2p g_trig*.pad/c2p}] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name event_delay -net_name event_delay
+}
+
+# Hold in the test modes
+# Capture times every domain on one clock and shift staggers the four branches by 10 ns. Each
+# mode's constraints replace the last, so the timer is cleared first; the reference-pin guard
+# of sdc.tcl then starts afresh, since no referenced delay is replaced within one mode.
+set constraints [file dirname $::env(FLOW_SDC)]
+foreach mode {shift capture} {
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  read_sdc $constraints/$mode.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  puts [format "flow: %s hold before repair %.3f ns fast, %.3f ns slow" $mode \
+    [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min]]
+  if {[sta::worst_slack -corner slow -max] < 0.0} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 5
+  }
+  if {[sta::worst_slack -min] < 0.0} {
+    repair_timing -hold -hold_margin 0.05
+  }
+  report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 \
+    > $reports/4_1_cts.$mode.hold.rpt
+  puts [format "flow: %s hold %.3f ns fast, %.3f ns slow; setup %.3f ns slow" $mode \
+    [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -min] \
+    [sta::worst_slack -corner slow -max]]
+}
+
+# Back to the flow constraints
+sta::clear_sta
+set ::clock_arrival::referenced {}
+constrain_design
+set_propagated_clock [all_clocks]
+
+# Legal rows for the tree and repair cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+write_db $build/4_1_cts.odb
+
+# Tree, SRAM lead, hold buffers and timing
+estimate_parasitics -placement
+sta::worst_slack -max
+puts "flow: branches after repair"
+report_branches $gates
+report_sram_lead $macro_gates
+report_clock_skew -setup -scenes slow > $reports/4_1_cts.skew.rpt
+report_clock_skew -hold -scenes fast >> $reports/4_1_cts.skew.rpt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/4_1_cts.electrical.rpt
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]]} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "flow: %d hold buffers, %.0f um2, %.1f%% of %.0f um2 of cells" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+report_stage 4_1_cts
+puts "flow: clock tree stage took [expr {[clock seconds] - $start}] s"
+if {[gui::enabled]} {
+  save_picture 4_1_cts
+}
