@@ -25,11 +25,14 @@ The bench consists of four parts that run side by side.
      - Function
    * - Clocks and resets
      - clk at the period given by ``+period_ns`` (8.51 ns), smp_clk at 130.2 ns
-       and ring_clk at 100 ns. All three resets are held low for 1 us at the
-       start. In the shift run clk runs at 10 ns, and for two short bursts of
-       the resets_fifo run smp_clk runs at 4 ns. One core reset of
-       resets_fifo is taken with clk held low from before its assertion until
-       after its release, as at power-up.
+       and ring_clk at 100 ns. All three resets fall 0.5 ns after the start,
+       before the first clock edge, and are held low for 1 us. They start high
+       because a flop with an asynchronous reset sees only the falling edge in
+       simulation, and a flop whose clock stops in reset would otherwise keep
+       its random start state. In the shift run clk runs at 10 ns, and for
+       two short bursts of the resets_fifo run smp_clk runs at 4 ns. One core
+       reset of resets_fifo is taken with clk held low from before its
+       assertion until after its release, as at power-up.
    * - Sample stream
      - Sends frames of 256 words, each 20 ns after the rising smp_clk edge
        unless the case sets another offset. Every word is noise from a 32-bit
@@ -63,7 +66,10 @@ pre-window, snippets, SAD against four templates with the lowest index winning
 a tie, the accept threshold, sign-LMS refinement, noise selection of vector
 ``t-8``, covariance accumulation, the coefficient update with its clamps and
 the trigger map. Memories are kept as images in the layouts of the
-specification, so a read through the ring is checked word for word.
+specification, so a read through the ring is checked word for word. The one
+exception is a history word of which one half has not been written since
+power-up. That half holds whatever the SRAM held, so only the written half is
+compared.
 
 The generator describes each run as host operations and as timed actions on
 the model (a configuration transfer, a write, a reset, a port that opens). Each
@@ -139,7 +145,8 @@ Runs
      - Noise four times too large with k = 2 and k = 9, with counts preloaded
        so that each update runs within a few frames. At k = 2 every element of
        ``D`` clamps and ``W`` shrinks by one eighth twice in a row, a silent
-       group with large coefficients saturates at 2047, and ``clamp`` is set.
+       group with large coefficients of both signs saturates at 2047 and
+       -2047, and ``clamp`` is set.
        At k = 9 nothing clamps. A held group keeps its coefficients and count.
        A spike with large onset frames shows that only vectors outside every
        window reach the covariance, and a group firing every 40 frames reaches
@@ -152,6 +159,8 @@ Runs
        to a frame start; a ring access in the first ring cycle after rst_n.
        After each, the history of the first frames after the restart is read
        and compared with the model, so a stale or shifted word would show.
+       The first read meets a word whose upper half was never written, and
+       only its lower half is compared.
        Four core resets during a template broadcast check that every word read
        back holds the old or the new value and that no other word changed.
        At the end, two frames at 4 ns per word must set ``overflow``, which
@@ -168,7 +177,9 @@ Runs
        A sample reset in the middle of a vector whose snippet holds an engine,
        after which the engine must serve new snippets. All three resets
        together at a seeded random point, after which the host writes the
-       configuration again.
+       configuration again. Last, two updates arrive during a 15 us core
+       reset, so ``update_lost`` must read 1 after the reset and 0 after
+       ``clear_flags``.
    * - bist
      - ``+test=bist``
      - All fourteen controllers in one run, checking that controllers of one
@@ -286,6 +297,54 @@ Review findings
      - IR drop of the heaviest session from the first routed run
 
 
+Coverage
+========
+
+``signoff run signoff/cocoon.toml --only coverage`` counts the lines and
+branches of the RTL that the eight runs reach together, against 90% of each.
+The runs reach 98.9% of the lines (1,213 of 1,226) and 98.4% of the
+branches (540 of 549). The items that no run reaches are listed
+below with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Place
+     - Item
+     - Reason
+   * - ``coef_update.sv:158``
+     - ``default`` of the state case
+     - The state register holds six codes in three bits and leaves reset in
+       ``IDLE``, so the two other codes never occur.
+   * - ``sram_wrap.sv:87``
+     - ``default`` of the owner case
+     - The owner register holds six codes in three bits and is reset
+       synchronously to ``OWN_FUNC``, so the two other codes never occur.
+   * - ``detect.sv:184``, ``192``, ``238``, ``241``, ``242``
+     - A reservation that waits for its engine, and the late start of a
+       waiting snippet
+     - At the specified sample rate an engine has finished a group's snippet
+       before the next group of the same engine starts its vector, four words
+       (61 core cycles) later. Even the workload run, in which every group of
+       an engine completes a snippet in the same frame, never makes a
+       reservation wait. The interface allows for it as contention.
+   * - ``match_engine.sv:195``
+     - A vector of the watched group in another slot, outside an
+       acknowledgment
+     - It follows only from the late start of a waiting snippet.
+   * - ``event_out.sv:71``
+     - Both engines accept an event in the same core cycle
+     - The engines serve groups half a frame apart, and without contention
+       each accepts a fixed number of cycles after its group's last word, so
+       two acceptances never fall in one cycle. The order of such events
+       (engine 0 first) is therefore not checked by the bench.
+
+The negative saturation of ``W`` (update run) and an update that arrives
+during a core reset (resets run) were added to reach ``coef_update.sv:311``
+and ``ring.sv:237``.
+
+
 What the RTL runs do not cover
 ==============================
 
@@ -313,3 +372,75 @@ models and runs every run on two cores. It ends with a line such as
 ``8 passed, 0 failed``, and the logs are in ``build/bench``. To run one case by
 hand, pass ``+test=NAME``. ``+verbose`` prints every ring access with its
 STATUS and captured data.
+
+
+Netlist simulations
+===================
+
+The four-state check and the BIST run on a netlist use the kit's cell, pad
+and SRAM models, compiled with ``-DFUNCTIONAL``. You give the netlist as
+``NETLIST=PATH``, which defaults to ``build/cocoon/1_synth.v``, and the targets
+are in ``tb/netlist.mk``.
+
+The kit's flop and latch models have no delay, so a flop behind more clock
+buffers than its neighbour takes the neighbour's new value, and shift
+registers lose bits. Both checks therefore use a copy of the cell models,
+written into the build folder, in which every flop and latch output has a
+delay of 0.1 ns. Verilator skips the timing checks that drive the models'
+``delayed_*`` copies of the inputs, so its copy also drives those nets from
+the inputs. Without that, no flop of the netlist ever changes in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - What it does
+   * - ``make xcheck``
+     - ``scripts/xcheck`` simulates the netlist in Icarus with
+       ``tb/xcheck_tb.sv``, four-state, with every flop and SRAM word unknown
+       at the start. All three resets are low from the start and are released
+       after their minimum low times (400, 261 and 200 ns), with every clock
+       at its functional period, ``test_mode`` and ``scan_en`` at 0 and every
+       data input at 0. From the release of rst_n on, for 3 us, it samples
+       ``evt_valid``, ``evt_clk``, ``trig[3:0]``, ``ring_do``,
+       ``scan_out[7:0]`` and ``A_MEN``, ``A_WEN``, ``A_REN`` and
+       ``A_BIST_EN`` of every SRAM that it finds in the netlist, 2 ns after
+       every rising clk edge. Any unknown value fails the check, and so does
+       a missing tool or model, a compile error, a time-out or a wrong number
+       of probes. It ends with ``XCHECK PASS`` or ``XCHECK FAIL``.
+   * - ``make xcheck-fault``
+     - Runs the same check on a copy of the netlist in which the reset pin of
+       one control flop is tied high, as named in
+       ``tests/cases/xcheck/reset_tied.txt`` (the event clock divider). The
+       target passes only when the check fails and reports ``evt_clk``
+       unknown.
+   * - ``make bist-netlist``
+     - Builds the bench with Verilator on the netlist and runs ``+test=bist``
+       on it, with the same case files and checks as on the RTL.
+
+On the synthesized netlist (119,304 cells, 14 SRAMs) the three targets gave
+the results below, on one core each. The SRAM models are the kit's
+behavioural ones, so the netlist runs say nothing about SRAM timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Target
+     - Result
+     - Time
+   * - ``xcheck``
+     - ``XCHECK PASS``, 71 probes, 352 samples, none unknown
+     - 7 s to compile, 10 s to simulate 3.4 us
+   * - ``xcheck-fault``
+     - ``XCHECK FAIL`` with ``evt_clk`` unknown from 6 ns after the release,
+       so the target passes
+     - 18 s
+   * - ``bist-netlist``
+     - ``BENCH PASS``, every session with the same ``done``, ``fail`` and
+       ``busy`` bits and the same window (51.7 to 417.0 us) as on the RTL,
+       9 events, 279 ring accesses
+     - 19 min to build with two jobs, 40 min to simulate 5 ms
+
+The final netlist has not been run yet.

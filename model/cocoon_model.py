@@ -168,6 +168,7 @@ class Chip:
         self.noise_any = noise_any
         self.keep_last_crossing = keep_last_crossing
         self.mem = [[None] * MEM_WORDS[m] for m in range(MEMS)]
+        self.unwritten = {}
         self.cfg = Config()
         self.cfg_valid = False
         self.clamp = False
@@ -189,6 +190,7 @@ class Chip:
     def write(self, mem, addr, data):
         addr %= MEM_WORDS[mem]
         self.mem[mem][addr] = data & ((1 << MEM_WIDTH[mem]) - 1)
+        self.unwritten.pop((mem, addr), None)
 
     def broadcast(self, mem, addr, data):
         keep = addr & BROADCAST_KEEP[mem]
@@ -215,6 +217,12 @@ class Chip:
         if value is None:
             raise ValueError("read of unloaded word %d/%d" % (mem, addr))
         return value
+
+    def read_written(self, mem, addr):
+        """Word and the mask of its bits that were never written since power-up; those read as anything"""
+        addr %= MEM_WORDS[mem]
+        unwritten = self.unwritten.get((mem, addr), 0)
+        return self.read(mem, addr) & ~unwritten, unwritten
 
     # Coefficients
     def weights(self, group):
@@ -259,9 +267,15 @@ class Chip:
 
     def history_write(self, group, slot, vector):
         mem, addr, shift = self.history_place(group, slot)
-        old = self.mem[mem][addr] or 0
+        old = self.mem[mem][addr]
+        half = 0xFFFFFFFF << shift
+        if old is None:
+            old = 0
+            self.unwritten[(mem, addr)] = ((1 << 64) - 1) & ~half
+        elif (mem, addr) in self.unwritten:
+            self.unwritten[(mem, addr)] &= ~half
         packed = sum((v & 0xFF) << (8 * e) for e, v in enumerate(vector))
-        self.mem[mem][addr] = (old & ~(0xFFFFFFFF << shift)) | packed << shift
+        self.mem[mem][addr] = (old & ~half) | packed << shift
 
     def history(self, group, slot):
         mem, addr, shift = self.history_place(group, slot)

@@ -382,7 +382,7 @@ class Case:
         index = self.emit("CHECK_MEM")
         self.checks[index] = ("mem", alternatives)
         self.at(update[0] + MEM_OP_NS[0], update[1] + MEM_OP_NS[1],
-                lambda chip, i=index, m=mem, a=addr: chip.record(i, chip.read(m, a)))
+                lambda chip, i=index, m=mem, a=addr: chip.record(i, chip.read_written(m, a)))
 
     def check_status(self, mask, value):
         self.emit("CHECK_STATUS", a=mask, b=value)
@@ -413,10 +413,14 @@ class Case:
         self.emit("BIST_SELECT", a=sib, b=enable)
 
     def reset(self, which, anchor=0, delay_ns=0.0, first_access=False, jitter_ns=0.0, lengths=None,
-              clock_stopped=False):
-        """Assert the resets in which, each for its minimum length unless lengths gives it"""
-        lengths = dict(MIN_LENGTH, **(lengths or {}))
+              clock_stopped=False, background=False):
+        """Assert the resets in which, each for its minimum length unless lengths gives it; with background
+        the host goes on at once and the core reset is released behind it"""
+        lengths = dict(MIN_LENGTH) | (lengths or {})
+        if background and (which != RST_CORE or first_access or clock_stopped):
+            raise ValueError("only a core reset alone is released in the background")
         flags = int(first_access) | anchor << 2 | (16 if jitter_ns else 0) | (32 if clock_stopped else 0)
+        flags |= 64 if background else 0
         data = int(delay_ns * 1000) | int(jitter_ns * 1000) << 32
         data |= int(lengths[RST_SAMPLE] * 1000) << 64 | int(lengths[RST_RING] * 1000) << 96
         self.emit("RESET", flags=flags, a=which, b=int(lengths[RST_CORE] * 1000), data=data)
@@ -441,7 +445,8 @@ class Case:
             self.sib_bist = 0
             self.next_sib_bist = 0
             self.bist_enable = 0
-        self.advance(longest + (CLK_NS if clock_stopped else 0.0))
+        if not background:
+            self.advance(longest + (CLK_NS if clock_stopped else 0.0))
         if first_access:
             self.access(immediate=True, transfer_choice=bool(which & RST_RING))
         return asserted
@@ -585,20 +590,32 @@ class Case:
         for index, (kind, alternatives) in self.checks.items():
             if kind == "events":
                 continue
-            values = []
-            for chip in runs:
-                for value in chip.records.get(index, []):
-                    if value not in values:
-                        values.append(value)
-            if not values:
+            records = [value for chip in runs for value in chip.records.get(index, [])]
+            if not records:
                 raise SystemExit("%s: check at op %d was never reached" % (self.name, index))
+
+            # Compare only the history halves that every run has written
+            unwritten = 0
+            if kind == "mem":
+                for _, mask in records:
+                    unwritten |= mask
+                halves = [(unwritten >> (32 * h)) & 0xFFFFFFFF for h in range(2)]
+                if any(half not in (0, 0xFFFFFFFF) for half in halves):
+                    raise SystemExit("%s: check at op %d has unwritten bits within a half word" % (self.name, index))
+                if unwritten == (1 << 64) - 1:
+                    raise SystemExit("%s: check at op %d reads a word never written" % (self.name, index))
+                records = [value & ~unwritten for value, _ in records]
+            values = []
+            for value in records:
+                if value not in values:
+                    values.append(value)
             if len(values) > (2 if alternatives else 1):
                 raise SystemExit("%s: check at op %d depends on timing: %s" % (self.name, index,
                                                                              [hex(v) for v in values]))
             op = self.ops[index]
             if kind == "mem":
                 op[4] = values[0] | (values[-1] << 64)
-                op[1] = int(len(values) > 1)
+                op[1] = int(len(values) > 1) | (2 if unwritten & 0xFFFFFFFF else 0) | (4 if unwritten >> 32 else 0)
             else:
                 op[3] = values[0]
         for index, (kind, _) in self.checks.items():
@@ -951,14 +968,14 @@ def update():
     standard = c.add_wave(waves[1])
     onset_wave = c.add_wave(wave_from_y(onset))
     large = cov_preload(1020, 16 * 64 * 1020)
-    big = [[2000 if i == j else 0 for j in range(4)] for i in range(4)]
+    big = [[(2000, -2000)[i % 2] if i == j else 0 for j in range(4)] for i in range(4)]
     moderate = [[1000 if i == j else 0 for j in range(4)] for i in range(4)]
     ring_load(c)
     c.access(next_mem=1)
     load_coef(c)
     load_cov(c, large)
 
-    # Silent group with large coefficients
+    # Silent group with large coefficients of both signs
     def silent_group():
         for j, word in enumerate(coef_words(big)):
             c.write(MEM_COEF, 40 * 4 + j, word)
@@ -1173,6 +1190,17 @@ def resets():
     c.close_stream()
     c.wait_idle()
     c.expect_status(0xFFFF0000 | OPEN | STATUS["update_lost"] | STATUS["overflow"] | STATUS["refine_cancel"])
+
+    # Updates during a long core reset are dropped and set update_lost until clear_flags
+    ring_load(c)
+    c.reset(RST_CORE, lengths={RST_CORE: 15000.0}, background=True)
+    for _ in range(2):
+        c.access()
+    c.wait_ns(5000.0)
+    c.poll(OPEN, OPEN, 6)
+    c.expect_status(STATUS["update_lost"] | OPEN, STATUS["update_lost"] | OPEN)
+    c.command(clear_flags=1)
+    c.expect_status(STATUS["update_lost"] | OPEN, OPEN)
     c.end()
     return c
 

@@ -39,3 +39,6 @@ bench: $(BENCH_DIR)/obj/cocoon_tb
 # Write the stimulus and expected results again from the model
 bench-cases:
 	python3 model/make_cases.py
+
+# Netlist simulations
+-include tb/netlist.mk

@@ -47,9 +47,9 @@ module cocoon_tb;
 
   // Pads
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        smp_clk = 1'b0;
-  logic        smp_rst_n = 1'b0;
+  logic        smp_rst_n = 1'b1;
   logic        smp_frame = 1'b0;
   logic        smp_valid = 1'b0;
   logic [11:0] smp_data = 12'd0;
@@ -58,7 +58,7 @@ module cocoon_tb;
   wire  [7:0]  evt_data;
   wire  [3:0]  trig;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic        ring_cs = 1'b0;
   logic        ring_di = 1'b0;
   wire         ring_do;
@@ -141,6 +141,16 @@ module cocoon_tb;
       else ring_clk = 1'b0;
       #(ring_ns / 2.0);
     end
+  end
+
+  // Assert the resets with a falling edge before the first clock edge
+  // A flop with an asynchronous reset sees only the edge in simulation, so a flop whose clock is
+  // stopped in reset would keep its random start state if the reset started low.
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   task automatic fail(input string message);
@@ -441,7 +451,7 @@ module cocoon_tb;
 
   task automatic apply_reset(input logic [2:0] which, input real core_ns, input real sample_ns,
                              input real ring_reset_ns, input int anchor, input real delay_ns,
-                             input bit first_access, input bit clock_stopped);
+                             input bit first_access, input bit clock_stopped, input bit background);
     bit deferred;
     case (anchor)
       1: @(negedge smp_clk);
@@ -464,6 +474,15 @@ module cocoon_tb;
       ring_cs = 1'b0;
       ring_di = 1'b0;
     end
+
+    // Let the host go on while a long core reset runs
+    if (background) begin
+      fork
+        release_after(0, core_ns);
+      join_none
+      return;
+    end
+
     fork
       if (which[0]) release_after(0, core_ns);
       if (which[1]) release_after(1, sample_ns);
@@ -619,9 +638,15 @@ module cocoon_tb;
           if (!busy_ok) fail("controllers of more than one session ran together");
         end
         OP_CHECK_MEM: begin
-          if (mem_back !== op[143:80] && !(op[8] && mem_back === op[207:144])) begin
-            fail($sformatf("memory read %016h, expected %016h%s (op %0d)", mem_back, op[143:80],
-                           op[8] ? $sformatf(" or %016h", op[207:144]) : "", index - 1));
+          logic [63:0] written;
+          logic [63:0] value;
+
+          // Leave out a history half that was never written since power-up
+          written = {{32{~op[10]}}, {32{~op[9]}}};
+          value = mem_back & written;
+          if (value !== op[143:80] && !(op[8] && value === op[207:144])) begin
+            fail($sformatf("memory read %016h, expected %016h%s under mask %016h (op %0d)", mem_back, op[143:80],
+                           op[8] ? $sformatf(" or %016h", op[207:144]) : "", written, index - 1));
           end
         end
         OP_STREAM: frames_queued += int'(op[47:16]);
@@ -636,7 +661,7 @@ module cocoon_tb;
         OP_RESET: apply_reset(op[18:16], real'(op[79:48]) / 1000.0, real'(op[175:144]) / 1000.0,
                               real'(op[207:176]) / 1000.0, int'(op[11:10]),
                               real'(op[111:80]) / 1000.0 + (op[12] ? real'($urandom_range(int'(op[143:112]))) / 1000.0 : 0.0),
-                              op[8], op[13]);
+                              op[8], op[13], op[14]);
         OP_WAIT_NS: #(real'(op[47:16]));
         OP_WAIT_EVENTS: begin
           real limit;
