@@ -13,3 +13,6 @@ place_3,7517b05+,detailed placement,-1.078,-7.048,-0.288,29329,,1153494,"10 rip-
 place_4,135efcd,global placement,-0.131,-0.135,-0.293,,,,"two engine bands; core 3.198 x 1.705 mm, utilization 52.1% at the floorplan"
 place_4,135efcd,repair,-0.024,-0.024,-0.275,,,,"worst path u_coef_update.mu to operand_d"
 place_4,135efcd,detailed placement,0.007,0.000,-0.285,500,,1160439,"10 rip-up rounds; utilization 54.2% after repair"
+place_5,81bc6dc,detailed placement,-0.013,-0.030,-0.283,123,,,"groups rebalanced; 10 rip-up rounds"
+place_5,81bc6dc,scan chains,-0.068,-0.252,-0.264,,,,"8 chains of 1,027 to 1,065 flops, 3 lockup latches, 389 hop buffers"
+cts_5,9bd1a4f,clock tree (one corner per mode),-0.238,,0.012,,,1254563,"func slow -0.238 on clk to clk_div2; capture slow -0.057; shift +5.387; 1,151 hold buffers (1.5% of cell area)"
