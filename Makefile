@@ -27,6 +27,7 @@ lint:
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/scan.mk
+-include flow/backend.mk
 
 # Formal proof of the shift phase sequence
 .PHONY: formal

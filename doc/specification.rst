@@ -660,6 +660,18 @@ vector is being accumulated loses the rest of that vector, which does not matter
 because the covariance must be cleared after the run anyway.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 81bc6dc. The outline that follows from it is fixed:
+a die of 3.918 x 2.424 mm and a core of 3.198 x 1.705 mm (origin 360, 359.10
+um), at 52.1% utilization measured on the scan netlist at the floorplan by
+``scripts/check_floorplan.py`` (run place_5). Coverage of the RTL by the
+testbench is 98.9% of lines and 98.4% of branches, and coverage runs in CI
+from the freeze on. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with that reason in ``runs/``.
+
+
 Floorplan
 =========
 

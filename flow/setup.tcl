@@ -5,16 +5,25 @@ set build $::env(COCOON_BUILD)
 set threads $::env(FLOW_THREADS)
 set_thread_count $threads
 
-# Views at the slow and fast corners
+# Views at the slow and fast corners, or at the corners a stage names in flow_corners
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $build/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $build/lib/${master}_fast_1p32V_m55C.lib
+if {![info exists flow_corners]} {
+  set flow_corners {slow fast}
+}
+define_corners {*}$flow_corners
+if {"slow" in $flow_corners} {
+  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  foreach master $sram_masters {
+    read_liberty -corner slow $build/lib/${master}_slow_1p08V_125C.lib
+  }
+}
+if {"fast" in $flow_corners} {
+  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  foreach master $sram_masters {
+    read_liberty -corner fast $build/lib/${master}_fast_1p32V_m55C.lib
+  }
 }
 
 # Abstracts, unless the database already holds them

@@ -1,0 +1,86 @@
+# Layout flow from the clock tree to GDS and sign-off
+
+.PHONY: cts route final gds
+
+# Clock tree, routing and the final database, each from the previous database
+$(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_scan.odb,cts,))
+$(eval $(call stage,5_1_route,$(FLOW_BUILD)/4_1_cts.odb,route,-gui))
+$(eval $(call stage,5_2_eco,$(FLOW_BUILD)/5_1_route.odb,eco,))
+$(eval $(call stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,))
+$(FLOW_BUILD)/5_2_eco.odb: constraints/capture.sdc constraints/shift.sdc
+
+# The tree stage also repairs hold in the test modes
+$(FLOW_BUILD)/4_1_cts.odb: constraints/capture.sdc constraints/shift.sdc
+
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_1_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+
+# GDS: the final DEF with the kit's layouts, then the seal ring and fill
+# The kit's filler.py fills only inside a seal ring, and its Activ and GatPoly step runs for
+# well over half an hour on this die. fill_density.py fills those layers, and Metal1, where no
+# instance stands; filler.py then fills the metal layers alone.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
+GDS_MACROS := $(foreach size,512x64 256x64 256x48,RM_IHPSG13_1P_$(size)_c2_bm_bist) bondpad_70x70
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(foreach name,$(GDS_MACROS),$(PLATFORM_DIR)/lef/$(name).lef)
+GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+               $(foreach name,$(GDS_MACROS),$(PLATFORM_DIR)/gds/$(name).gds)
+# The kit's sealring.py gives its width to the ring's y extent, so the die's height goes in as width.
+DIE_SIZE = $(shell awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units}' $(FLOW_BUILD)/6_final.def)
+
+gds: $(FLOW_BUILD)/6_final.gds
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py scripts/fill_density.py
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; ( \
+	  time klayout -zz -r scripts/stream_gds.py -rd def_file=$(FLOW_BUILD)/6_final.def \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_LAYOUTS)" -rd top=cocoon \
+	    -rd output=$(FLOW_BUILD)/6_1_stream.gds && \
+	  time $(KIT_RUN)/sealring.py -rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) \
+	    -rd input=$(FLOW_BUILD)/6_1_stream.gds -rd output=$(FLOW_BUILD)/6_2_seal.gds && \
+	  time klayout -zz -r scripts/fill_density.py -rd input=$(FLOW_BUILD)/6_2_seal.gds \
+	    -rd output=$(FLOW_BUILD)/6_3_fill.gds -rd top=cocoon && \
+	  time $(KIT_RUN)/filler.py -rd output_file=$(FLOW_BUILD)/6_4_metal_fill.gds -rd no_activ \
+	    $(FLOW_BUILD)/6_3_fill.gds \
+	) 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
+	mv $(FLOW_BUILD)/6_4_metal_fill.gds $@
+
+# Everything to GDS, then the sign-off command, its shift and BIST power variants and the
+# project's own checks on the final netlist. Every step runs, and the target fails at the end
+# if any failed.
+FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
+SIGNOFF_STEPS := signoff-main signoff-shift signoff-bist check-floorplan check-chains \
+                 check-hold-area sim-scan-final xcheck-final bist-final
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff: $(FLOW_BUILD)/6_final.gds
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-main:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cocoon -j $(THREADS)
+signoff-shift:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=shift -D power_mode=shift \
+	  -D power_from=shift_start_ns -D power_to=shift_end_ns --out $(BUILD)/signoff/cocoon-shift -j $(THREADS)
+signoff-bist:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=bist \
+	  -D power_from=bist_start_ns -D power_to=bist_end_ns --out $(BUILD)/signoff/cocoon-bist -j $(THREADS)
+
+# Hold buffers under 10% of the cell area; the check must fail on a netlist made mostly of them
+check-hold-area: $(FINAL_NETLIST)
+	python3 scripts/check_hold_area.py $< --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+check-hold-area-fault:
+	@if python3 scripts/check_hold_area.py tests/cases/hold/too_many_hold_buffers.v \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef; then echo "check-hold-area-fault: passed"; exit 1; fi
+	@echo "check-hold-area-fault: the bad netlist was caught"
+
+# Chain flush, unknowns after reset and BIST sessions on the final netlist
+sim-scan-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$<
+xcheck-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory xcheck NETLIST=$<
+bist-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory bist-netlist NETLIST=$<

@@ -1,0 +1,96 @@
+# Timing ECO on the routed database
+
+# With both corners loaded the divided and forwarded clocks mix their latencies, so setup is
+# repaired with the slow corner alone, as sign-off times it
+set flow_corners slow
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 5_1_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+set constraints [file dirname $::env(FLOW_SDC)]
+
+# Extracted parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+proc extract_routed {} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
+# Constraints of one mode, with parasitics extracted or from the global route
+# Clearing the timer also drops the parasitics, so they are read again after each mode change.
+proc enter_mode {mode parasitics} {
+  global constraints platform
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  read_sdc $constraints/$mode.sdc
+  source $platform/setRC.tcl
+  if {$parasitics eq "extracted"} {
+    extract_routed
+  } else {
+    estimate_parasitics -global_routing
+  }
+  set_propagated_clock [all_clocks]
+  return [sta::worst_slack -max]
+}
+
+# Cells as they stand before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Incremental global route around the edits
+remove_fillers
+global_route -start_incremental -allow_congestion
+foreach mode {func capture} {
+  puts [format "flow: %s setup %.3f ns slow before the ECO" $mode [enter_mode $mode extracted]]
+}
+
+# Setup in func, then in capture
+# The flow constraints leave scan_en free; func holds it at 0 as sign-off does.
+foreach mode {func capture} {
+  if {[enter_mode $mode estimated] < 0.05} {
+    repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+  }
+}
+
+# Legalize, and rip up the wires of every cell that was added, resized or moved
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "flow: [dict size $touched] nets rerouted after the ECO"
+global_route -end_incremental -allow_congestion
+
+# Route the changes, then fill and connect supplies again
+detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set violations [drt::detailed_route_num_drvs]
+write_db $build/5_2_eco.odb
+
+# Timing on the new wires
+set summary [open $reports/5_2_eco.summary.rpt w]
+foreach mode {func capture shift} {
+  set slack [enter_mode $mode extracted]
+  puts $summary [format "setup_wns_slow_%s %.3f" $mode $slack]
+  puts [format "flow: %s setup %.3f ns slow after the ECO" $mode $slack]
+}
+puts $summary "route_violations $violations"
+close $summary
+puts "flow: $violations routing violations after the ECO"

@@ -1,0 +1,154 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The stage reads the clock tree's database; ROUTE_INPUT=3_3_place tries it on a placement
+set route_input 4_1_cts
+if {[info exists ::env(ROUTE_INPUT)]} {
+  set route_input $::env(ROUTE_INPUT)
+}
+open_stage $route_input
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# Keep wires out of the band between the die edge and the pad row
+# The seal ring is added to the GDS alone, so the router does not see it. These obstructions
+# keep detailed routing, and any later route on this database, out of that band.
+set die [$block getDieArea]
+set band [$die dx]
+foreach inst [$block getInsts] {
+  if {[string match PAD* [[$inst getMaster] getType]]} {
+    set box [$inst getBBox]
+    set band [expr {min($band, [$box xMin] - [$die xMin], [$box yMin] - [$die yMin],
+                        [$die xMax] - [$box xMax], [$die yMax] - [$box yMax])}]
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]
+  odb::dbObstruction_create $block $layer [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]
+  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]
+  odb::dbObstruction_create $block $layer [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]
+}
+puts "flow: routing blocked within [ord::dbu_to_microns $band] um of the die edge"
+
+# Diodes beside the SRAM pins
+# The antenna checks read only what the SRAM abstracts state about their pins, so a net into a
+# macro input, or from a macro output to its gates, can still break the rule in the GDS. Each
+# such input, and each gate that an SRAM drives, gets its own diode before global routing.
+# Inputs driven by a tie cell have their diffusion next to the pin and need none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_height [$diode_master getHeight]
+set diodes 0
+proc place_diode {net x y} {
+  global block diode_master diodes
+  set inst [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
+    if {[$iterm isInputSignal]} {
+      if {[tied $net]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {[$pin yMin] > $middle ? [$box yMax] : [$box yMin] - $diode_height}]
+      place_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [[[$sink getInst] getMaster] getType] ne "CORE"} continue
+        lassign [[$sink getInst] getLocation] x y
+        place_diode $net $x $y
+      }
+    }
+  }
+}
+puts "flow: $diodes diodes beside the SRAM pins"
+
+# Legalize the diodes and connect their supplies
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Global route
+set congestion $reports/5_1_route.congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
+
+# Overflow left by the global route, summed over the congested cells of its report
+# FastRoute's own table in the log counts each layer's edges and can read higher.
+set overflow 0
+if {[file exists $congestion]} {
+  set file [open $congestion r]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {overflow:([0-9]+)} $line -> amount]} {
+      incr overflow $amount
+    }
+  }
+  close $file
+}
+puts "flow: global route overflow $overflow in the congestion report"
+
+# Antenna repair on the global route, with 30% margin on the ratios
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+
+# Fill cells in every free site, before detailed routing
+# Decap cells break the kit's M1.b beside some cells, so only plain fill is used.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+# Save the globally routed, filled database so that detailed routing can be rerun alone
+write_db $build/5_1_global_route.odb
+
+# Detailed route on the pinned thread count
+puts "flow: detailed route on $threads threads"
+set_thread_count $threads
+detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Repair antennas left by the detailed route once, on room freed from the fill
+set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
+if {$antennas > 0} {
+  puts "flow: $antennas nets break the antenna rules after detailed routing, repairing once"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+  set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
+}
+
+write_db $build/5_1_route.odb
+
+# Overflow, violations and antennas
+set violations [drt::detailed_route_num_drvs]
+set summary [open $reports/5_1_route.route.rpt w]
+puts $summary "global_route_report_overflow $overflow"
+puts $summary "route_violations $violations"
+puts $summary "antenna_nets $antennas"
+puts $summary "sram_diodes $diodes"
+close $summary
+puts "flow: $violations routing violations, $antennas antenna nets"
+save_picture 5_1_route

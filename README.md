@@ -15,6 +15,14 @@ The picture is the detailed placement of run place_4 (`runs/place-bands.rst`),
 with the template macros on the north and south core edges and the two engine
 bands between them. The chip is not signed off.
 
+## RTL freeze
+
+The RTL is frozen at commit 81bc6dc, with a die of 3.918 x 2.424 mm and a core
+of 3.198 x 1.705 mm at 52.1% utilization (`scripts/check_floorplan.py`, run
+place_5). Coverage is 98.9% of lines and 98.4% of branches and runs in CI.
+A later RTL change needs a reason from a report, a review finding or a failing
+test.
+
 ## Targets and results
 
 | Target (the specification's) | Result | Run |
