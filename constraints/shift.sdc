@@ -67,12 +67,7 @@ set held_inputs [get_ports {test_mode scan_en rst_n smp_rst_n ring_rst_n}]
 set_input_delay {*}$first_group_clock -max 16.0 $held_inputs
 set_input_delay {*}$first_group_clock -min 0.0 $held_inputs
 
-# scan_en = 1 selects SCD inside every scan flop, so no D pin is captured while the chains
-# shift, but the timer still checks D against each group's clock. These checks are cut. The
-# shift path itself (SCD) stays timed, and the chain flush simulation on the final netlist
-# shows every chain shifting with the staggered clocks.
-set functional_data {}
-foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
-  lappend functional_data "[get_full_name $cell]/D"
-}
-set_false_path -to [get_pins $functional_data]
+# The FIFO's falling-edge flops in group 3 reach other groups only through D pins, since no
+# chain crosses a group, and scan_en = 1 deselects every D pin while the chains shift. Their
+# half-cycle launch at 35 ns would otherwise be timed against group 0's edge at 40 ns.
+set_false_path -setup -fall_from [get_clocks shift_clk3] -to [get_clocks {shift_clk0 shift_clk1 shift_clk2}]
