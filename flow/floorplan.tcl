@@ -27,6 +27,10 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 remove_buffers
 unset_dont_touch $clock_cells
 
+# Keep the synthesized netlist without the synthesis buffers for sign-off's size and
+# equivalence checks
+write_verilog $build/2_0_synth.v
+
 # Scan flops, before any supply pin is connected
 # scan_replace crashes once global_connect has run.
 # The phase counter runs on the free clock and synchronizer first stages must not end a

@@ -46,6 +46,7 @@ $(eval $(call stage,3_1_global_place,$(FLOW_BUILD)/2_2_grid.odb,global_place,-gu
 $(eval $(call stage,3_2_repair,$(FLOW_BUILD)/3_1_global_place.odb,repair,))
 $(eval $(call stage,3_3_place,$(FLOW_BUILD)/3_2_repair.odb,detail_place,-gui))
 
+$(FLOW_BUILD)/2_0_synth.v: $(FLOW_BUILD)/2_1_floorplan.odb
 floorplan: $(FLOW_BUILD)/2_2_grid.odb
 place: $(FLOW_BUILD)/3_3_place.odb
 

@@ -16,7 +16,7 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 
 [files]
-synth = "build/cocoon/1_synth.v"
+synth = "build/cocoon/2_0_synth.v"
 odb = "build/cocoon/6_final.odb"
 gds = "build/cocoon/6_final.gds"
 

@@ -48,8 +48,8 @@ at placement use ideal clocks and estimated wires, so they are estimates.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts, Yosys with its built-in SystemVerilog
-reader, Verilator, SymbiYosys with Yices, Python 3, and the IHP SG13G2 kit in
-`$PDK_ROOT`. Only SIGNOFF PASS is signed off.
+reader, Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices, Python 3,
+and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 
 ## Use
 
@@ -57,7 +57,10 @@ reader, Verilator, SymbiYosys with Yices, Python 3, and the IHP SG13G2 kit in
 |---|---|
 | `make ci` | the test command: lint, the shift-phase proof, the bench with coverage and mutants under `signoff`, the flow through global placement, the early sign-off of the placed database and the SRAM input check |
 | `make bench` | all bench runs on the RTL with Verilator |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/cocoon/` |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/` (`5_2_eco` is the scripted timing ECO between routing and the final database) |
+| `make signoff` | everything to GDS, then `signoff run signoff/cocoon.toml`, its shift and BIST power variants, and the own checks on the final netlist |
+| `make check-chains`, `make sim-scan` | chain count, groups and balance; a flush of every chain with the staggered group clocks (Icarus) |
+| `make check-hold-area`, `make xcheck`, `make bist-netlist` | hold-buffer area under 10%; no control output unknown after reset (Icarus, four-state); the BIST sessions on a netlist (Verilator) |
 | `make formal` | the k-induction proof of the shift phase sequence |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
