@@ -16,3 +16,5 @@ place_4,135efcd,detailed placement,0.007,0.000,-0.285,500,,1160439,"10 rip-up ro
 place_5,81bc6dc,detailed placement,-0.013,-0.030,-0.283,123,,,"groups rebalanced; 10 rip-up rounds"
 place_5,81bc6dc,scan chains,-0.068,-0.252,-0.264,,,,"8 chains of 1,027 to 1,065 flops, 3 lockup latches, 389 hop buffers"
 cts_5,9bd1a4f,clock tree (one corner per mode),-0.238,,0.012,,,1254563,"func slow -0.238 on clk to clk_div2; capture slow -0.057; shift +5.387; 1,151 hold buffers (1.5% of cell area)"
+route_5,08879f6,global route,,,,102 (30 rounds),,,"3,236 diodes at SRAM pins; antenna repair 537 to 1 violation with jumpers and 535 diodes"
+route_5,08879f6,detailed route (unfinished),,,,,13 at iteration 45,,"SRAM pin fields of T4 to T7 and the MX history row; 433 SRAM pins off the routing grid"

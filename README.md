@@ -13,7 +13,8 @@ ring. The design is built flat as one level, `cocoon`.
 
 The picture is the detailed placement of run place_4 (`runs/place-bands.rst`),
 with the template macros on the north and south core edges and the two engine
-bands between them. The chip is not signed off.
+bands between them. The chip is not signed off: it has been taken through the
+clock tree, and its first detailed route had not finished.
 
 ## RTL freeze
 
@@ -27,17 +28,18 @@ test.
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | bench run `latency`, commit f840ffa |
-| No dropped sample in the sustained workload | 0 dropped (RTL) | bench run `workload` |
-| Setup clean at the slow corner, 117.5 MHz | +0.007 ns WNS after detailed placement, ideal clocks | `make place`, run place_4 in `runs/runs.csv` |
-| No global-route overflow at placement | 500 tracks of overflow, 10 rip-up rounds (open) | run place_4, `runs/place-bands.rst` |
-| Hold clean at both corners, every mode | not yet measured after a clock tree | |
-| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_4, `make check-floorplan` |
+| Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | bench run `latency`, commit 4dbdacb |
+| No dropped sample in the sustained workload | 0 dropped (RTL) | bench run `workload`, commit 4dbdacb |
+| Setup clean at the slow corner, 117.5 MHz | -0.238 ns in func, -0.057 ns in capture, +1.499 ns in shift, after the clock tree with placement parasitics, one corner per mode (open) | run cts_5, `runs/clock-tree.rst` |
+| Hold clean at both corners, every mode | +0.012 ns at worst over func, capture and shift, after the clock tree with placement parasitics | run cts_5 |
+| No routing overflow or violation | 102 tracks of global-route overflow; detailed routing at 13 violations after 45 iterations, unfinished (open) | run route_5, `runs/routing.rst` |
+| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_5, `make check-floorplan` |
 | Static IR at most 2% per rail at 1.25 times the power | not yet measured | |
-| Hold buffers under 10% of cell area | not yet measured | |
-| Eight scan chains balanced within 5% | scan flops replaced, chains not yet stitched | |
-| Bench catches 85% of mutants, 70% in control logic | 29 of 30, 20 of 20 | `signoff run ... --only mutants`, commit f840ffa |
-| Size about 32,000 cells | 58,785 logic cells, 8,151 flip-flops (MATCH_LANES = 64) | `make synth` |
+| Hold buffers under 10% of cell area | 1,151 buffers, 1.5% of cell area | run cts_5 |
+| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes (Icarus) on the stitched netlist of the trial floorplan | run place_5, `make check-chains`, `make sim-scan` |
+| Bench catches 85% of mutants, 70% in control logic | 28 of 30, 19 of 20 | `signoff run ... --only mutants`, commit 4dbdacb |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `signoff run ... --only coverage`, commit 4dbdacb |
+| Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64) | `make synth` |
 
 Figures from the RTL rest on the kit's behavioural SRAM models. Timing figures
 at placement use ideal clocks and estimated wires, so they are estimates.
