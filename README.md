@@ -36,7 +36,7 @@ test.
 | Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_5, `make check-floorplan` |
 | Static IR at most 2% per rail at 1.25 times the power | not yet measured | |
 | Hold buffers under 10% of cell area | 1,151 buffers, 1.5% of cell area | run cts_5 |
-| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes (Icarus) on the stitched netlist of the trial floorplan | run place_5, `make check-chains`, `make sim-scan` |
+| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run place_5, `make check-chains`, `make sim-scan` |
 | Bench catches 85% of mutants, 70% in control logic | 28 of 30, 19 of 20 | `signoff run ... --only mutants`, commit 4dbdacb |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `signoff run ... --only coverage`, commit 4dbdacb |
 | Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64) | `make synth` |
