@@ -18,3 +18,4 @@ place_5,81bc6dc,scan chains,-0.068,-0.252,-0.264,,,,"8 chains of 1,027 to 1,065 
 cts_5,9bd1a4f,clock tree (one corner per mode),-0.238,,0.012,,,1254563,"func slow -0.238 on clk to clk_div2; capture slow -0.057; shift +5.387; 1,151 hold buffers (1.5% of cell area)"
 route_5,08879f6,global route,,,,102 (30 rounds),,,"3,236 diodes at SRAM pins; antenna repair 537 to 1 violation with jumpers and 535 diodes"
 route_5,08879f6,detailed route (unfinished),,,,,13 at iteration 45,,"SRAM pin fields of T4 to T7 and the MX history row; 433 SRAM pins off the routing grid"
+ci_6,d8444aa,global placement (CI),,,,,,,".ci/run on a clean checkout with an empty HOME: 6 of 6 steps in 17 min, 6 threads"

@@ -68,8 +68,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit f9e0f15 passed all six steps in 33 minutes on 8 threads: function 405 s,
-flow through global placement 1,520 s, early sign-off 65 s.
+A run of `.ci/run` on a clean checkout of commit d8444aa, with an empty HOME, passed all six steps in 17 minutes on
+6 threads: function 478 s, flow through global placement 412 s, early sign-off 94 s.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
