@@ -1,18 +1,21 @@
 # Layout flow from the clock tree to GDS and sign-off
 
-.PHONY: cts route final gds
+.PHONY: cts hold route final gds
 
 # Clock tree, routing and the final database, each from the previous database
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_scan.odb,cts,))
-$(eval $(call stage,5_1_route,$(FLOW_BUILD)/4_1_cts.odb,route,-gui))
+$(eval $(call stage,4_2_hold,$(FLOW_BUILD)/4_1_cts.odb,hold,))
+$(eval $(call stage,5_1_route,$(FLOW_BUILD)/4_2_hold.odb,route,-gui))
 $(eval $(call stage,5_2_eco,$(FLOW_BUILD)/5_1_route.odb,eco,))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,))
 $(FLOW_BUILD)/5_2_eco.odb: constraints/capture.sdc constraints/shift.sdc
 
-# The tree stage also repairs hold in the test modes
+# The tree stage and the fast-corner hold stage also repair hold in the test modes
 $(FLOW_BUILD)/4_1_cts.odb: constraints/capture.sdc constraints/shift.sdc
+$(FLOW_BUILD)/4_2_hold.odb: constraints/capture.sdc constraints/shift.sdc
 
 cts: $(FLOW_BUILD)/4_1_cts.odb
+hold: $(FLOW_BUILD)/4_2_hold.odb
 route: $(FLOW_BUILD)/5_1_route.odb
 final: $(FLOW_BUILD)/6_final.odb
 

@@ -16,14 +16,14 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Latency of a clock pin's rising edge at one corner, in ns
-proc clock_latency {pin corner side} {
+# Latency of a clock pin's rising edge at one corner, in ns, by default of the clock clk
+proc clock_latency {pin corner side {clock clk}} {
   set latency ""
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop\\)" [$path tag]]} continue
+    if {![regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} continue
     set arrival [expr {[$path arrival] * 1e9}]
     if {$latency eq "" || ($side eq "max" && $arrival > $latency) || ($side eq "min" && $arrival < $latency)} {
       set latency $arrival
@@ -35,9 +35,14 @@ proc clock_latency {pin corner side} {
 
 # Nets and register clock pins of one group gate's branch
 proc group_branch {gate} {
+  return [net_branch [[$gate findITerm GCLK] getNet]]
+}
+
+# Nets and register clock pins below one clock net, through buffers
+proc net_branch {root} {
   set nets {}
   set registers {}
-  set front [list [[$gate findITerm GCLK] getNet]]
+  set front [list $root]
   while {[llength $front]} {
     set next {}
     foreach net $front {
@@ -297,6 +302,103 @@ proc report_sram_lead {macro_gates} {
 }
 report_sram_lead $macro_gates
 
+# Clock the event-port divider ahead of its group
+# The divider's flop sits on a leaf of group 3, and its clock-to-output, the divider buffer,
+# the event mux and the event tree put clk_div2's registers about 1.7 ns after the core's at
+# the slow corner (run place_6). Every crossing between clk and clk_div2 then loses that skew:
+# setup from clk_div2 into the event counters missed by 1.69 ns, and hold the other way needed
+# 0.46 ns of delay cells. The divider's clock pin gets its own buffer, fed from the group net
+# whose arrival puts clk_div2's registers at the group's mean.
+set divider [lindex [lmap pin [get_pins -hierarchical *u_clock_reset.div2_q*/CLK] {[sta::sta_to_db_pin $pin] getInst}] 0]
+set divider_pin "[$divider getName]/CLK"
+set event_root [[[$block findInst u_core.u_clock_reset.u_mux_evt.u_cell] findITerm X] getNet]
+lassign [net_branch $event_root] event_nets event_registers
+set timed {}
+foreach pin $event_registers {
+  if {[clock_latency $pin slow max clk_div2] ne ""} {
+    lappend timed $pin
+  }
+}
+set event_registers $timed
+proc event_latency {} {
+  global event_registers
+  set latencies [lmap pin $event_registers {clock_latency $pin slow max clk_div2}]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+set divider_gate ""
+foreach gate $gates {
+  lassign [group_branch $gate] nets registers
+  if {$divider_pin in $registers} {
+    set divider_gate $gate
+  }
+}
+if {$divider_gate eq "" || [llength $event_registers] == 0} {
+  utl::error FLW 20 "divider $divider_pin or its event registers not found on the tree"
+}
+lassign [group_branch $divider_gate] nets registers
+set group_mean [lindex [branch_latency $registers slow max] 0]
+set divider_delay [expr {[event_latency] - [clock_latency $divider_pin slow max]}]
+puts [format "flow: %d clk_div2 registers at %.3f ns slow, group mean %.3f ns, divider to registers %.3f ns" \
+  [llength $event_registers] [event_latency] $group_mean $divider_delay]
+set target [expr {$group_mean - $divider_delay}]
+set pin_box [[$divider findITerm CLK] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set net [pick_net $nets $target $pin_x $pin_y 0.15 $extra_loads]
+dict incr extra_loads $net
+set buffer [odb::dbInst_create $block $buffer_master divider_clock]
+set leaf [odb::dbNet_create $block divider_clock]
+$leaf setSigType CLOCK
+[$divider findITerm CLK] disconnect
+[$buffer findITerm A] connect $net
+[$buffer findITerm X] connect $leaf
+[$divider findITerm CLK] connect $leaf
+$buffer setLocation $pin_x $pin_y
+$buffer setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max
+puts [format "flow: divider clocked at %.3f ns from %s, clk_div2 registers at %.3f ns slow, group mean %.3f ns" \
+  [clock_latency $divider_pin slow max] [$net getName] [event_latency] $group_mean]
+
+# Repeaters at the input pads
+# The pads' receivers drive their wire across the core alone: in capture mode the sample
+# inputs have 4 ns from the tester's 16 ns to the FIFO's falling edge, and smp_valid, whose
+# load stood 2.8 mm from its pad, missed by 0.86 ns with a 0.8 ns slew into its first gate
+# (run place_6). Each input pad whose loads stand more than 400 um away gets a strong buffer
+# at the core edge in front of it. Clock pads keep their trees.
+set core [$block getCoreArea]
+set margin 10000
+set repeaters 0
+foreach pad [$block getInsts] {
+  if {[[$pad getMaster] getName] ne "sg13g2_IOPadIn"} continue
+  set net [[$pad findITerm p2c] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match *clk* [$net getName]]} continue
+  lassign [$pad getLocation] pad_x pad_y
+  set box [$pad getBBox]
+  set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $pad_x) + abs($y - $pad_y))}]
+    lappend pins {*}[get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {$far < 400000 || [llength $pins] > 8} continue
+  set x [expr {min(max($pad_x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($pad_y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name pad_repeater -net_name pad_repeater
+  incr repeaters
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max
+puts "flow: $repeaters input pads get a repeater at the core edge"
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -304,6 +406,14 @@ set_propagated_clock [all_clocks]
 
 # Setup, then hold at both corners
 # The flow constraints leave scan_en free, so shift paths are repaired with the functional ones.
+# The crossings between clk and clk_div2 stay out of this two-corner repair: with both corners
+# loaded, the divided clock takes the slow corner's latency up to its divider at the fast
+# corner too. In run cts_5 the session saw their setup 2.5 ns worse than either corner alone,
+# and padded their hold with 13 delay cells that left func setup 0.238 ns short. Stage
+# 4_2_hold repairs their hold with the fast corner alone. The exceptions end when the timer
+# is cleared for the test modes below.
+set_false_path -from [get_clocks clk] -to [get_clocks clk_div2]
+set_false_path -from [get_clocks clk_div2] -to [get_clocks clk]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 

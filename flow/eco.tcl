@@ -47,11 +47,19 @@ foreach mode {func capture} {
   puts [format "flow: %s setup %.3f ns slow before the ECO" $mode [enter_mode $mode extracted]]
 }
 
-# Setup in func, then in capture
-# The flow constraints leave scan_en free; func holds it at 0 as sign-off does.
+# Setup in func, then in capture, and hold at the slow corner in every mode
+# The flow constraints leave scan_en free; func holds it at 0 as sign-off does. Hold was
+# repaired at the fast corner before routing; at the slow corner, where the tree's skews are
+# larger, a few paths can still miss, and delay added there helps at the fast corner too.
 foreach mode {func capture} {
   if {[enter_mode $mode estimated] < 0.05} {
     repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+  }
+}
+foreach mode {func capture shift} {
+  enter_mode $mode estimated
+  if {[sta::worst_slack -min] < 0.02} {
+    repair_timing -hold -hold_margin 0.02
   }
 }
 

@@ -15,7 +15,7 @@ proc export_floorplan {name} {
   puts $json "  \"stage\": \"$name\","
   puts $json "  \"die\": [microns_box [$block getDieArea]],"
   puts $json "  \"core\": [microns_box [$block getCoreArea]],"
-  puts $json "  \"row_height\": 3.78, \"site_width\": 0.48,"
+  puts $json "  \"row_height\": 3.78, \"site_width\": 0.48, \"track_pitch_y\": 0.42,"
 
   # Areas and cell classes
   set cell_area 0.0

@@ -180,6 +180,22 @@ proc row_below {y} {
   global core_bottom
   return [expr {$core_bottom + floor(($y - $core_bottom) / 3.78 + 1e-6) * 3.78}]
 }
+# Pin edges on the Metal3 track grid
+# Each SRAM pin is a 0.26 um square on Metal2 at the pin edge. The router reaches it best
+# by a via from a horizontal Metal3 track through the pin's middle, 0.13 um inside the edge.
+# Row boundaries lie on the 0.42 um track grid, so a macro on a row boundary puts a track on
+# the pin edge itself (R0) or 0.34 um inside a history macro's top edge (MX), where the
+# router found no access on the grid (DRT-0418) and shorted the address pins to the first
+# row's rail. Each macro rises from its row boundary by the least amount that puts a track
+# through its pins' middle.
+set track_pitch 0.42
+set pin_inset 0.13
+proc pins_on_track {y height orientation} {
+  global track_pitch pin_inset
+  set edge [expr {$orientation eq "MX" ? $y + $height - $pin_inset : $y + $pin_inset}]
+  set rise [expr {$track_pitch * ceil($edge / $track_pitch - 1e-6) - $edge}]
+  return [expr {round(($y + $rise) * 1000.0) / 1000.0}]
+}
 proc site_left_of {x} {
   global core_left
   return [expr {$core_left + floor(($x - $core_left) / 0.48 + 1e-6) * 0.48}]
@@ -221,6 +237,7 @@ foreach {memories orientation facing where fill} $macro_rows {
         }
       }
     }
+    set y [pins_on_track $y $height $orientation]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts "flow: $memory [$inst getName] at $x $y $orientation, pins $facing"
     set x [site_left_of [expr {$x + $width + $halo + 0.479}]]
@@ -236,8 +253,9 @@ foreach inst $placed {
       [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
     utl::error FLW 4 "[$inst getName] lies outside the core"
   }
-  if {[$box xMin] % 480 != 0 || ([$box yMin] - [$core_box yMin]) % 3780 != 0} {
-    utl::error FLW 5 "[$inst getName] is off the placement grid"
+  set pin_edge [expr {[$inst getOrient] eq "MX" ? [$box yMax] - 130 : [$box yMin] + 130}]
+  if {[$box xMin] % 480 != 0 || $pin_edge % 420 != 0} {
+    utl::error FLW 5 "[$inst getName] is off the site grid or its pins off the Metal3 tracks"
   }
   foreach other $placed {
     if {$other eq $inst} continue
@@ -268,9 +286,12 @@ foreach memory [dict keys $macros] {
   }
 }
 
-# Cut the rows under the macros and in the gaps between them
-# Rails left in a 20 um gap would reach no TopMetal1 strap.
-cut_rows -halo_width_x $halo -halo_width_y 0
+# Cut the rows under the macros, in the gaps between them and in front of the pin edges
+# Rails left in a 20 um gap would reach no TopMetal1 strap. In front of the pins, the first
+# row's rail and its via stacks to the TopMetal1 straps stood within 1.5 um of the address
+# pins and shorted to them in detailed routing; a row-free strip of at least 4 um leaves the
+# pin fields to the router.
+cut_rows -halo_width_x $halo -halo_width_y 4.0
 
 # Utilization as the plan defines it
 set cell_area 0.0

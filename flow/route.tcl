@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The stage reads the clock tree's database; ROUTE_INPUT=3_3_place tries it on a placement
-set route_input 4_1_cts
+# The stage reads the hold-repaired tree; ROUTE_INPUT=3_3_place tries it on a placement
+set route_input 4_2_hold
 if {[info exists ::env(ROUTE_INPUT)]} {
   set route_input $::env(ROUTE_INPUT)
 }
@@ -123,9 +123,17 @@ global_connect
 write_db $build/5_1_global_route.odb
 
 # Detailed route on the pinned thread count
-puts "flow: detailed route on $threads threads"
+# Run route_5 was down to 45 violations after 16 iterations and spent two more hours in
+# stubborn-tile passes on the last dozen. The cap ends the stage in bounded time; what is left
+# shows in the report and in sign-off's routing check.
+set end_iter 40
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter $::env(ROUTE_END_ITER)
+}
+puts "flow: detailed route on $threads threads, at most $end_iter iterations"
 set_thread_count $threads
-detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter $end_iter
 
 # Repair antennas left by the detailed route once, on room freed from the fill
 set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
@@ -136,7 +144,8 @@ if {$antennas > 0} {
   filler_placement $fill_masters
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    -droute_end_iter $end_iter
   set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
 }
 

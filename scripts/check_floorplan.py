@@ -12,6 +12,8 @@ UTILIZATION_TOLERANCE_PCT = 2.0
 HALO_UM = 20.0
 BAND_MIN_UM = 450.0
 PASSAGE_MIN_UM = 600.0
+# An SRAM pin is 0.26 um deep on the pin edge; a track should pass through its middle
+PIN_INSET_UM = 0.13
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOP_LAYER = "TopMetal2"
 
@@ -142,10 +144,11 @@ def check_macros(facts, check):
         box = macro["box"]
         orient = macro["orient"]
         check.expect(orient == ORIENTATIONS[name], f"{name} orientation {orient}, expected {ORIENTATIONS[name]}")
+        # On the site grid in x, and a Metal3 track through the middle of the pins in y
+        pin_middle = box[3] - PIN_INSET_UM if orient in ("MX", "R180") else box[1] + PIN_INSET_UM
         on_grid = (abs(box[0] / facts["site_width"] - round(box[0] / facts["site_width"])) < 1e-3
-                   and abs((box[1] - core[1]) / facts["row_height"]
-                           - round((box[1] - core[1]) / facts["row_height"])) < 1e-3)
-        check.expect(on_grid, f"{name} origin ({box[0]:.2f}, {box[1]:.2f}) on the placement grid")
+                   and abs(pin_middle / facts["track_pitch_y"] - round(pin_middle / facts["track_pitch_y"])) < 1e-3)
+        check.expect(on_grid, f"{name} origin ({box[0]:.2f}, {box[1]:.2f}) on the site grid, pins on a Metal3 track")
 
         # Pins face a channel: free space in front of the pin edge
         pins_south = orient in ("R0", "MY")

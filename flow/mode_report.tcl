@@ -1,0 +1,46 @@
+# Timing of one stage in every mode with one corner loaded, as sign-off times it
+# MODE_STAGE names the database and MODE_CORNER the corner (slow or fast). Placement estimates
+# stand in for parasitics before global routing, the global route's after it, and extraction
+# once the database has a detailed route.
+set flow_corners [list $::env(MODE_CORNER)]
+source [file join [file dirname [info script]] setup.tcl]
+set stage $::env(MODE_STAGE)
+open_stage $stage
+set block [ord::get_db_block]
+set reports $build/reports
+set constraints [file dirname $::env(FLOW_SDC)]
+set corner $::env(MODE_CORNER)
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+
+if {[grt::have_detailed_route $block]} {
+  define_process_corner -ext_model_index 0 X
+  set parasitics extracted
+} elseif {[grt::have_routes]} {
+  set parasitics global_route
+} else {
+  set parasitics placement
+}
+
+set summary [open $reports/$stage.modes_$corner.rpt w]
+foreach mode {func capture shift} {
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  read_sdc $constraints/$mode.sdc
+  source $platform/setRC.tcl
+  switch $parasitics {
+    extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+    global_route { estimate_parasitics -global_routing }
+    placement { estimate_parasitics -placement }
+  }
+  set_propagated_clock [all_clocks]
+  set worst [sta::worst_slack -$check]
+  set total [sta::total_negative_slack -$check]
+  puts $summary [format "%s %s %s wns %.3f tns %.3f (%s parasitics)" $mode $corner \
+    [expr {$check eq "max" ? "setup" : "hold"}] $worst $total $parasitics]
+  report_checks -path_delay $check -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout cap slew} -digits 3 > $reports/$stage.$mode.$corner.rpt
+}
+close $summary
+set file [open $reports/$stage.modes_$corner.rpt r]
+puts [read $file]
+close $file
