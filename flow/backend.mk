@@ -5,7 +5,8 @@
 # Clock tree, routing and the final database, each from the previous database
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_scan.odb,cts,))
 $(eval $(call stage,4_2_hold,$(FLOW_BUILD)/4_1_cts.odb,hold,))
-$(eval $(call stage,5_1_route,$(FLOW_BUILD)/4_2_hold.odb,route,-gui))
+$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_hold.odb,global_route,))
+$(eval $(call stage,5_1_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route,-gui))
 $(eval $(call stage,5_2_eco,$(FLOW_BUILD)/5_1_route.odb,eco,))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,))
 $(FLOW_BUILD)/5_2_eco.odb: constraints/capture.sdc constraints/shift.sdc
@@ -13,6 +14,11 @@ $(FLOW_BUILD)/5_2_eco.odb: constraints/capture.sdc constraints/shift.sdc
 # The tree stage and the fast-corner hold stage also repair hold in the test modes
 $(FLOW_BUILD)/4_1_cts.odb: constraints/capture.sdc constraints/shift.sdc
 $(FLOW_BUILD)/4_2_hold.odb: constraints/capture.sdc constraints/shift.sdc
+
+# Supply feed points for signoff/cocoon.toml, from the grid database
+.PHONY: supply-sources
+supply-sources: $(FLOW_BUILD)/2_2_grid.odb
+	$(OPENROAD) flow/supply_sources.tcl
 
 cts: $(FLOW_BUILD)/4_1_cts.odb
 hold: $(FLOW_BUILD)/4_2_hold.odb

@@ -17,19 +17,18 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
 
-# Constraints of one mode, with parasitics extracted or from the global route
-# Clearing the timer also drops the parasitics, so they are read again after each mode change.
-proc enter_mode {mode parasitics} {
+# Constraints of one mode, with parasitics extracted from the routed wires
+# Clearing the timer also drops the parasitics, so they are extracted again after each mode
+# change. Estimates from the global route are no use here: on the trial route they read the
+# SRAM input paths 7.5 ns short, where extraction read +0.16 ns, and after the first edits
+# they stopped the stage (GRT-0703).
+proc enter_mode {mode} {
   global constraints platform
   sta::clear_sta
   set ::clock_arrival::referenced {}
   read_sdc $constraints/$mode.sdc
   source $platform/setRC.tcl
-  if {$parasitics eq "extracted"} {
-    extract_routed
-  } else {
-    estimate_parasitics -global_routing
-  }
+  extract_routed
   set_propagated_clock [all_clocks]
   return [sta::worst_slack -max]
 }
@@ -43,22 +42,26 @@ foreach inst [$block getInsts] {
 # Incremental global route around the edits
 remove_fillers
 global_route -start_incremental -allow_congestion
-foreach mode {func capture} {
-  puts [format "flow: %s setup %.3f ns slow before the ECO" $mode [enter_mode $mode extracted]]
-}
 
 # Setup in func, then in capture, and hold at the slow corner in every mode
 # The flow constraints leave scan_en free; func holds it at 0 as sign-off does. Hold was
 # repaired at the fast corner before routing; at the slow corner, where the tree's skews are
 # larger, a few paths can still miss, and delay added there helps at the fast corner too.
+set summary [open $reports/5_2_eco.summary.rpt w]
 foreach mode {func capture} {
-  if {[enter_mode $mode estimated] < 0.05} {
+  set slack [enter_mode $mode]
+  puts $summary [format "setup_wns_slow_%s_before %.3f" $mode $slack]
+  puts [format "flow: %s setup %.3f ns slow before the ECO" $mode $slack]
+  if {$slack < 0.05} {
     repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
   }
 }
 foreach mode {func capture shift} {
-  enter_mode $mode estimated
-  if {[sta::worst_slack -min] < 0.02} {
+  enter_mode $mode
+  set slack [sta::worst_slack -min]
+  puts $summary [format "hold_wns_slow_%s_before %.3f" $mode $slack]
+  puts [format "flow: %s hold %.3f ns slow before the ECO" $mode $slack]
+  if {$slack < 0.02} {
     repair_timing -hold -hold_margin 0.02
   }
 }
@@ -83,21 +86,43 @@ foreach net [dict keys $touched] {
   }
 }
 puts "flow: [dict size $touched] nets rerouted after the ECO"
+puts $summary "eco_nets [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
 # Route the changes, then fill and connect supplies again
-detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
+# With nothing changed the routed wires stand as they are.
+# The router can stop on a wire of an untouched net that it cannot read back (DRT-1010, a
+# non-orthogonal segment at an SRAM pin on the trial route) or on a pin without an access
+# point (DRT-1231). That net's wire is destroyed and the route run again; its guides stay.
+if {[dict size $touched] > 0} {
+  set attempts 0
+  while {[catch {detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1} message]} {
+    incr attempts
+    if {$attempts > 5 || ![regexp {on net (\S+)} $message -> name]} {
+      utl::error FLW 30 "detailed route stopped: $message"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 31 "detailed route stopped on $name, which has no wire to remove: $message"
+    }
+    puts "flow: detailed route stopped on $name ($message); its wire is removed and the route run again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set violations "unchanged"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set violations [drt::detailed_route_num_drvs]
 write_db $build/5_2_eco.odb
 
 # Timing on the new wires
-set summary [open $reports/5_2_eco.summary.rpt w]
 foreach mode {func capture shift} {
-  set slack [enter_mode $mode extracted]
+  set slack [enter_mode $mode]
+  set hold [sta::worst_slack -min]
   puts $summary [format "setup_wns_slow_%s %.3f" $mode $slack]
-  puts [format "flow: %s setup %.3f ns slow after the ECO" $mode $slack]
+  puts $summary [format "hold_wns_slow_%s %.3f" $mode $hold]
+  puts [format "flow: %s setup %.3f ns, hold %.3f ns slow after the ECO" $mode $slack $hold]
 }
 puts $summary "route_violations $violations"
 close $summary

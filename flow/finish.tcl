@@ -11,6 +11,24 @@ open_stage $finish_input
 set_propagated_clock [all_clocks]
 global_connect
 
+# Nets that share an instance's name
+# insert_buffer numbers its buffer and its new net from one counter, and the tree stage names
+# its own buffers and their nets alike, so a buffer and its net can share a name, which a
+# Verilog module cannot hold (Yosys stopped on clock_balance40007). Such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set suffix 0
+  while {[$block findNet "${name}_net$suffix"] ne "NULL" || [$block findInst "${name}_net$suffix"] ne "NULL"} {
+    incr suffix
+  }
+  $net rename "${name}_net$suffix"
+  incr renamed
+}
+puts "flow: $renamed nets renamed apart from instances of the same name"
+
 # Database and DEF before extraction, which drops the router's patches
 # The DEF leaves out the routing obstructions of the seal ring band; the GDS is streamed from it.
 write_db $build/6_final.odb

@@ -52,6 +52,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "flow: $scan_flops scan flops enabled by [$scan_enable getName]"
 
+# Supply nets of the pads and the core
+# The rules stand before the pads are placed: connect_by_abutment names each pad ring after
+# its net where a rule covers the pin, and otherwise makes nets of its own
+# (IO_CORNER_NORTH_WEST_INST.vdd_RING), which global_connect then leaves alone. On those the
+# supply pads were not on VDD and VSS, and the grid's ring reached none of them.
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+
 # Pad sites between the seal ring offset and the core margin
 make_fake_io_site -name IOLibSite -width 1 -height 180
 make_fake_io_site -name IOLibCSite -width 180 -height 180
@@ -127,16 +142,6 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
 
-# Supply nets of the pads and the core
-add_global_connection -net VDD -pin_pattern {^vdd$} -power
-add_global_connection -net VSS -pin_pattern {^vss$} -ground
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 
 # Macro rows from north to south, with the side their pins face

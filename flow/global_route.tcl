@@ -1,4 +1,4 @@
-# Routing
+# Global route, antenna repair and fill
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -119,45 +119,10 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-# Save the globally routed, filled database so that detailed routing can be rerun alone
+# Save the globally routed, filled database; detailed routing starts from it
 write_db $build/5_1_global_route.odb
-
-# Detailed route on the pinned thread count
-# Run route_5 was down to 45 violations after 16 iterations and spent two more hours in
-# stubborn-tile passes on the last dozen. The cap ends the stage in bounded time; what is left
-# shows in the report and in sign-off's routing check.
-set end_iter 40
-if {[info exists ::env(ROUTE_END_ITER)]} {
-  set end_iter $::env(ROUTE_END_ITER)
-}
-puts "flow: detailed route on $threads threads, at most $end_iter iterations"
-set_thread_count $threads
-detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
-  -droute_end_iter $end_iter
-
-# Repair antennas left by the detailed route once, on room freed from the fill
-set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
-if {$antennas > 0} {
-  puts "flow: $antennas nets break the antenna rules after detailed routing, repairing once"
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  filler_placement $fill_masters
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
-    -droute_end_iter $end_iter
-  set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
-}
-
-write_db $build/5_1_route.odb
-
-# Overflow, violations and antennas
-set violations [drt::detailed_route_num_drvs]
-set summary [open $reports/5_1_route.route.rpt w]
+set summary [open $reports/5_1_global_route.route.rpt w]
 puts $summary "global_route_report_overflow $overflow"
-puts $summary "route_violations $violations"
-puts $summary "antenna_nets $antennas"
 puts $summary "sram_diodes $diodes"
 close $summary
-puts "flow: $violations routing violations, $antennas antenna nets"
-save_picture 5_1_route
+

@@ -1,0 +1,86 @@
+# Detailed route, then one round of antenna repair
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 5_1_global_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Figures of the global route stage
+set file [open $reports/5_1_global_route.route.rpt r]
+set global_figures [read $file]
+close $file
+
+# Guides marked congested by a later global route
+# Antenna repair on the detailed route routes the changed nets again in the global router,
+# which marks guides through its old overflow as congested; the detailed router then refuses
+# the whole design (DRT-0352, run route_6). Those guides are made again unmarked, so that the
+# detailed router judges them itself.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set new [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+      incr count
+    }
+  }
+  return $count
+}
+
+# Detailed route on the pinned thread count
+# Run route_5 was down to 45 violations after 16 iterations and spent two more hours in
+# stubborn-tile passes on the last dozen. The cap ends the stage in bounded time; what is left
+# shows in the report and in sign-off's routing check.
+set end_iter 40
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter $::env(ROUTE_END_ITER)
+}
+puts "flow: detailed route on $threads threads, at most $end_iter iterations"
+set_thread_count $threads
+puts "flow: [unmark_congested_guides] congested guides unmarked"
+detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter $end_iter
+set violations [drt::detailed_route_num_drvs]
+
+# Save the route before antenna repair, so that a failed repair loses nothing
+write_db $build/5_1_route.odb
+set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
+puts "flow: $violations routing violations, $antennas antenna nets after the first detailed route"
+
+# Repair antennas left by the detailed route once, on room freed from the fill
+set repaired 0
+if {$antennas > 0} {
+  puts "flow: $antennas nets break the antenna rules after detailed routing, repairing once"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
+  puts "flow: [unmark_congested_guides] congested guides unmarked"
+  detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    -droute_end_iter $end_iter
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
+  write_db $build/5_1_route.odb
+  set repaired 1
+}
+
+# Overflow, violations and antennas
+set summary [open $reports/5_1_route.route.rpt w]
+puts -nonewline $summary $global_figures
+puts $summary "route_violations $violations"
+puts $summary "antenna_nets $antennas"
+puts $summary "antenna_round $repaired"
+close $summary
+puts "flow: $violations routing violations, $antennas antenna nets"
+save_picture 5_1_route
