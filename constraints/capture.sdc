@@ -13,8 +13,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 
-# Tester inputs and outputs, from the mean clock arrival once the tree is built
-set tester_clock [at_mean_arrival clk]
+# Tester inputs and outputs, from the clock's edge at its pad
+set tester_clock [list -clock clk]
 set tester_inputs [all_inputs -no_clocks]
 set tester_outputs [get_ports {evt_valid evt_data[*] trig[*] ring_do scan_out[*]}]
 set_input_delay {*}$tester_clock -max 16.0 $tester_inputs

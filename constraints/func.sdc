@@ -23,17 +23,18 @@ set_disable_timing -from A1 -to X [get_cells *u_mux_*.u_cell]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Port budgets count from the mean clock arrival at the registers. Before the tree this is
-# the clock itself; once clock_tree_built is set, a register near the mean is the reference.
+# Every port has a pad, so its budget counts from the clock's edge at the clock pad, as the
+# board sees it: the tree's latency is inside the budget. (The flow's constraints time scan_en
+# from the mean arrival at the registers, with at_mean_arrival from this file.)
 source /opt/signoff/sdc.tcl
 
 # Sample port
-set sample_clock [at_mean_arrival smp_clk]
+set sample_clock [list -clock smp_clk]
 set_input_delay {*}$sample_clock -max 55.0 [get_ports {smp_data[*] smp_valid smp_frame}]
 set_input_delay {*}$sample_clock -min 0.0 [get_ports {smp_data[*] smp_valid smp_frame}]
 
 # Control ring
-set ring_clock [at_mean_arrival ring_clk]
+set ring_clock [list -clock ring_clk]
 set_input_delay {*}$ring_clock -max 45.0 [get_ports {ring_cs ring_di}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_cs ring_di}]
 set_output_delay {*}$ring_clock -max 45.0 [get_ports ring_do]
@@ -59,12 +60,12 @@ set_false_path -hold -from [get_clocks {clk clk_div2}] -to [get_clocks {smp_clk 
 
 # Scan inputs feed only the chains' scan data pins, which scan_en = 0 keeps out of every
 # functional path. They get half a core cycle so that a stitched chain's first flop is timed.
-set core_clock [at_mean_arrival clk]
+set core_clock [list -clock clk]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[7]}]
 set_input_delay {*}$core_clock -max 4.25 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 
 # Chain 6 starts on the sample FIFO's falling-edge flops, which run on smp_clk in this mode
-set sample_scan_clock [at_mean_arrival smp_clk]
+set sample_scan_clock [list -clock smp_clk]
 set_input_delay {*}$sample_scan_clock -clock_fall -max 4.25 [get_ports {scan_in[6]}]
 set_input_delay {*}$sample_scan_clock -clock_fall -min 0.0 [get_ports {scan_in[6]}]

@@ -23,27 +23,27 @@ source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 
 # Chains 2k and 2k+1 run in group k, so their ports follow that group's shift clock
-# and count from the mean arrival on that group's branch
-set group_clock [at_mean_arrival shift_clk0]
+# and count from that clock's edge at the clock pad
+set group_clock [list -clock shift_clk0]
 set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
 
-set group_clock [at_mean_arrival shift_clk1]
+set group_clock [list -clock shift_clk1]
 set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
 
-set group_clock [at_mean_arrival shift_clk2]
+set group_clock [list -clock shift_clk2]
 set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[4] scan_in[5]}]
 set_input_delay {*}$group_clock -min 0.0 [get_ports {scan_in[4] scan_in[5]}]
 set_output_delay {*}$group_clock -max 16.0 [get_ports {scan_out[4] scan_out[5]}]
 set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[4] scan_out[5]}]
 
 # Chain 6 starts on the sample FIFO's falling-edge flops, so its input follows that edge
-set group_clock [at_mean_arrival shift_clk3]
+set group_clock [list -clock shift_clk3]
 set_input_delay {*}$group_clock -clock_fall -max 16.0 [get_ports {scan_in[6]}]
 set_input_delay {*}$group_clock -clock_fall -min 0.0 [get_ports {scan_in[6]}]
 set_input_delay {*}$group_clock -max 16.0 [get_ports {scan_in[7]}]
@@ -53,7 +53,7 @@ set_output_delay {*}$group_clock -min 0.0 [get_ports {scan_out[6] scan_out[7]}]
 
 # The test muxes put the sample, ring and event-port domains on group 3. The sample port
 # captures on the falling edge, so the tester drives these inputs from that edge.
-set last_group_clock [at_mean_arrival shift_clk3]
+set last_group_clock [list -clock shift_clk3]
 set functional_inputs [get_ports {smp_clk smp_frame smp_valid smp_data[*] ring_clk ring_cs ring_di}]
 set_input_delay {*}$last_group_clock -clock_fall -max 16.0 $functional_inputs
 set_input_delay {*}$last_group_clock -clock_fall -min 0.0 $functional_inputs
@@ -62,7 +62,7 @@ set_output_delay {*}$last_group_clock -max 16.0 $functional_outputs
 set_output_delay {*}$last_group_clock -min 0.0 $functional_outputs
 
 # Held inputs, timed against the first group
-set first_group_clock [at_mean_arrival shift_clk0]
+set first_group_clock [list -clock shift_clk0]
 set held_inputs [get_ports {test_mode scan_en rst_n smp_rst_n ring_rst_n}]
 set_input_delay {*}$first_group_clock -max 16.0 $held_inputs
 set_input_delay {*}$first_group_clock -min 0.0 $held_inputs

@@ -48,6 +48,13 @@ global_route -start_incremental -allow_congestion
 # repaired at the fast corner before routing; at the slow corner, where the tree's skews are
 # larger, a few paths can still miss, and delay added there helps at the fast corner too.
 set summary [open $reports/5_2_eco.summary.rpt w]
+
+# Slew and capacitance on the extracted wires, in func with test_mode freed as in repair.tcl
+enter_mode func
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
 foreach mode {func capture} {
   set slack [enter_mode $mode]
   puts $summary [format "setup_wns_slow_%s_before %.3f" $mode $slack]

@@ -91,7 +91,19 @@ global_connect
 # Global route
 set congestion $reports/5_1_route.congestion.rpt
 file delete -force $congestion
-global_route -congestion_report_file $congestion -congestion_iterations 30 -allow_congestion -verbose
+# FastRoute can stop in its rip-up rounds with an edge usage of 65535 (GRT-0228 or GRT-0229,
+# an unsigned count taken below zero); the congestion estimate of place_7 stopped so at one
+# gcell east of H1, on every run. The route is then tried again with another random seed.
+set attempt 0
+while {[catch {global_route -congestion_report_file $congestion -congestion_iterations 30 \
+                 -allow_congestion -verbose} message]} {
+  incr attempt
+  if {$attempt > 3 || ![string match "GRT-022*" $message]} {
+    utl::error FLW 50 "global route failed: $message"
+  }
+  puts "flow: global route stopped ($message), trying again with seed $attempt"
+  set_global_routing_random -seed $attempt
+}
 
 # Overflow left by the global route, summed over the congested cells of its report
 # FastRoute's own table in the log counts each layer's edges and can read higher.
@@ -106,6 +118,44 @@ if {[file exists $congestion]} {
   close $file
 }
 puts "flow: global route overflow $overflow in the congestion report"
+
+# Repair on the global route's parasitics
+# Placement estimates draw each net as a Steiner tree across the macro rows, but the routes
+# go around them or over them on the upper layers. On the trial route the write data and
+# read paths between the host access unit and the SRAMs, and the SRAM outputs into the
+# engines, then carried 0.8 to 1.4 pF behind one- and two-drive cells: slow-corner func setup
+# read -7.557 ns with global-route parasitics where placement estimates read -0.029 ns.
+# Slew, capacitance and long wires are repaired first, then setup and hold, each followed by
+# legalization and an incremental global route of the changed nets. The clk and clk_div2
+# crossings stay out of this two-corner session, as in the tree stage.
+proc grt_report {label} {
+  puts [format "flow: %s: setup %.3f ns slow, hold %.3f ns fast (global-route parasitics)" $label \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+grt_report "before repair"
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_global_route.repair_design.rpt
+estimate_parasitics -global_routing
+grt_report "after repair_design"
+set_false_path -from [get_clocks clk] -to [get_clocks clk_div2]
+set_false_path -from [get_clocks clk_div2] -to [get_clocks clk]
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_global_route.repair_timing.rpt
+sta::clear_sta
+set ::clock_arrival::referenced {}
+constrain_design
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+grt_report "after repair_timing"
 
 # Antenna repair on the global route, with 30% margin on the ratios
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion

@@ -235,8 +235,16 @@ proc save_picture {name} {
 # Global route for the congestion estimate; overflow is reported, not repaired
 # Ten rip-up rounds keep the estimate to a few minutes; fifty overran an edge counter
 # (GRT-0229) on this floorplan.
+# The estimate only informs; FastRoute stopped once in its rip-up rounds on this placement
+# (GRT-0228, an edge usage of 65535), so a failure is written down and the stage goes on.
 proc report_congestion {name} {
   global build
-  global_route -congestion_report_file $build/reports/$name.congestion.rpt -allow_congestion \
-    -congestion_iterations 10 -verbose
+  set report $build/reports/$name.congestion.rpt
+  if {[catch {global_route -congestion_report_file $report -allow_congestion \
+                -congestion_iterations 10 -verbose} message]} {
+    puts "flow: congestion estimate of $name failed: $message"
+    set file [open $report w]
+    puts $file "congestion estimate failed: $message"
+    close $file
+  }
 }

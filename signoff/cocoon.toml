@@ -137,3 +137,9 @@ reason = "request, acknowledge and read toggles of the configuration, status and
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.25]
+
+# The shift phase counter runs on the free core clock ahead of the four group gates, which it
+# enables; it is not scanned, and in capture it is reached from the test inputs only
+[[timing.offset]]
+name = ["u_core.u_clock_reset.u_shift_phase.phase_q*"]
+reason = "the phase counter that enables the four group gates is clocked at the root of the tree, ahead of the gates, by design"
