@@ -58,19 +58,26 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py scrip
 	mv $(FLOW_BUILD)/6_4_metal_fill.gds $@
 
 # Everything to GDS, then the sign-off command, its shift and BIST power variants and the
-# project's own checks on the final netlist. Every step runs, and the target fails at the end
-# if any failed.
+# project's own checks on the final netlist. The steps run side by side (SIGNOFF_JOBS at a
+# time), every step runs, and the target fails at the end if any failed; each step's output
+# goes to build/signoff/logs. RECORD=--record renews runs/signoff.csv from the main run.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
 SIGNOFF_STEPS := signoff-main signoff-shift signoff-bist check-floorplan check-chains \
                  check-hold-area sim-scan-final xcheck-final bist-final
+SIGNOFF_JOBS ?= 4
+RECORD ?=
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(FLOW_BUILD)/6_final.gds
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+	@mkdir -p $(BUILD)/signoff/logs
+	@for step in $(SIGNOFF_STEPS); do echo "$$step"; done | \
+	  xargs -P $(SIGNOFF_JOBS) -I STEP sh -c '$(MAKE) --no-print-directory STEP > $(BUILD)/signoff/logs/STEP.log 2>&1; \
+	    echo "signoff: STEP exit $$?"' | tee $(BUILD)/signoff/logs/steps.txt
+	@failed=$$(awk '$$NF != 0 {print $$2}' $(BUILD)/signoff/logs/steps.txt | tr '\n' ' '); \
+	  test $$(wc -l < $(BUILD)/signoff/logs/steps.txt) -eq $(words $(SIGNOFF_STEPS)) || failed="$$failed(steps missing)"; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; echo "signoff: every step passed"
 
 signoff-main:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cocoon -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(BUILD)/signoff/cocoon -j $(THREADS)
 signoff-shift:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=shift -D power_mode=shift \
 	  -D power_from=shift_start_ns -D power_to=shift_end_ns --out $(BUILD)/signoff/cocoon-shift -j $(THREADS)

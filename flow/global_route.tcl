@@ -132,9 +132,20 @@ proc grt_report {label} {
   puts [format "flow: %s: setup %.3f ns slow, hold %.3f ns fast (global-route parasitics)" $label \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
+# GRT_REPAIR=1 runs this repair. It is off by default: in run route_7 repair_design took
+# 20 minutes at this size (727 buffers in 454 nets, setup -14.131 to -3.050 ns) and setup
+# repair 7 more (to -0.996 ns), because each change is routed again incrementally; the hold
+# repair then chased the forwarded clock's mixed latencies at the event port (-4.300 ns on
+# evt_data[1], 828 endpoints) and had not ended after 15 minutes. The slew, capacitance and
+# setup repair is left to the ECO on extracted parasitics, with the slow corner alone.
+set grt_repair 0
+if {[info exists ::env(GRT_REPAIR)]} {
+  set grt_repair $::env(GRT_REPAIR)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "before repair"
+if {$grt_repair} {
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
@@ -145,6 +156,7 @@ estimate_parasitics -global_routing
 grt_report "after repair_design"
 set_false_path -from [get_clocks clk] -to [get_clocks clk_div2]
 set_false_path -from [get_clocks clk_div2] -to [get_clocks clk]
+set_false_path -hold -to [get_ports {evt_data[*] evt_valid trig[*]}]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
@@ -156,6 +168,7 @@ constrain_design
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "after repair_timing"
+}
 
 # Antenna repair on the global route, with 30% margin on the ratios
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
