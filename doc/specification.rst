@@ -725,8 +725,12 @@ COV/COEF. Whitening, covariance and the coefficient update gather there beside
 COV and COEF, and detection, history, the ring and the BIST sessions join the
 two bands through it. Halos of 20 um sit on every macro side where no pins face,
 and a region 40 um deep in front of each macro's pins holds the logic that
-captures its read data. Macros sit on the placement grid, flush with the core
-edge where they touch it. The sample and event logic lies in engine 1's band
+captures its read data. Macros sit on the site grid in x and rise from a row
+boundary by the least amount (0.21 to 0.31 um) that puts a horizontal Metal3
+track through the middle of their pins, which lie 0.26 um deep on the pin edge;
+no cell row lies within 4 um of a pin edge, so no rail or strap via stands in
+a pin field. Macros are flush with the core edge where they touch it, up to
+that rise. The sample and event logic lies in engine 1's band
 and reaches the south pads across T4 to T7 on TopMetal1.
 
 An earlier arrangement with five rows of three macros and 150 um channels did
@@ -743,8 +747,12 @@ Power grid and IR drop
 ======================
 
 Routing uses Metal1 to TopMetal2. The core grid is a ring on TopMetal1 and
-TopMetal2, fed from the core supply pads, with vertical TopMetal1 and horizontal
-TopMetal2 straps (the layers' preferred directions). Horizontal Metal5 straps
+TopMetal2, with vertical TopMetal1 and horizontal TopMetal2 straps (the layers'
+preferred directions). The pad cells' supply rails are on VDD, VSS, IOVDD and
+IOVSS, and TopMetal2 straps join the core ring to the pad ring along the east
+and west edges. Sign-off feeds each core supply net at the strap nearest each
+supply pad on those edges; the north pads, which have no strap within 200 um,
+are left out of the feed points. Horizontal Metal5 straps
 cross each SRAM's vertical Metal4 supply pins and land on TopMetal1, and
 standard cells are fed by Metal1 rails.
 

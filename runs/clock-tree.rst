@@ -80,3 +80,57 @@ scan_en selects SCD, which removed a 4.2 ns miss from the FIFO into group 0.
 
 Hold buffers: 1,151 (18,795 um², 1.5% of 1,254,563 um² of cells), of which the
 shift and capture repairs added about 250.
+
+Run cts_6: the divider, the pad receivers and a fast-corner hold stage
+----------------------------------------------------------------------
+
+Run cts_6 (commit 310e1de, 8 threads, 474 s for the tree and 80 s for the hold
+stage) builds the tree on place_6, the floorplan with the SRAM pins on the
+Metal3 tracks (``runs/routing.rst``). Timed one corner at a time with
+``flow/mode_report.tcl`` on the tree as cts_5 built it, func setup was
+-1.690 ns and capture setup -0.863 ns:
+
+- func, slow: ``read_ptr_q[1]`` (clk_div2) to ``event_count[15]`` (clk).
+  The clock report shows the divider's flop on a leaf of group 3 at 3.932 ns;
+  its clock-to-output (0.403 ns), the divider buffer (0.245 ns), the event mux
+  (0.514 ns) and the event tree (0.568 ns) put the clk_div2 registers at
+  5.662 ns, 1.7 ns after the core registers (3.580 ns at the endpoint). Every
+  crossing between the two clocks lost that skew: setup one way, and hold the
+  other, where the fast-corner repair found -0.456 ns.
+- capture, slow: ``smp_valid`` to the FIFO's falling-edge flops. The pad's
+  receiver drove 0.456 pF to a single inverter 2.8 mm away, with a 0.8 ns
+  slew into it (1.613 ns in the pad and 1.338 ns in the inverter), against
+  4 ns from the tester's 16 ns input delay to the falling edge at 20 ns.
+
+Fixes in ``flow/cts.tcl``:
+
+- The divider's clock pin gets its own buffer, fed from the group 3 net whose
+  arrival brings the clk_div2 registers nearest the group mean. The stage
+  measures 1.733 ns from the divider's clock pin to the 19 clk_div2 registers
+  and clocks the divider at 2.963 ns: the registers now sit at 4.694 ns against
+  the group mean of 3.960 ns (0.73 ns late instead of 1.70 ns). Group 3's
+  reported skew (1.058 ns) now includes the divider itself.
+- Each input pad whose loads stand more than 400 um away gets a buf_16 at the
+  core edge in front of it: 21 pads.
+- The clk and clk_div2 crossings stay out of the two-corner repair, and the new
+  stage ``flow/hold.tcl`` (4_2_hold) repairs hold in the flow, shift and
+  capture constraints with the fast corner alone: 791 hold buffers after the
+  tree, 844 after the stage (1.0% of cell area).
+
+Timed again one corner at a time on 4_2_hold, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Hold fast (ns)
+   * - func
+     - -0.029 (was -1.690)
+     - +0.051
+   * - capture
+     - -0.005 (was -0.863)
+     - +0.051
+   * - shift
+     - +1.461
+     - +0.051

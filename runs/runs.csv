@@ -19,3 +19,6 @@ cts_5,9bd1a4f,clock tree (one corner per mode),-0.238,,0.012,,,1254563,"func slo
 route_5,08879f6,global route,,,,102 (30 rounds),,,"3,236 diodes at SRAM pins; antenna repair 537 to 1 violation with jumpers and 535 diodes"
 route_5,08879f6,detailed route (unfinished),,,,,13 at iteration 45,,"SRAM pin fields of T4 to T7 and the MX history row; 433 SRAM pins off the routing grid"
 ci_6,d8444aa,global placement (CI),,,,,,,".ci/run on a clean checkout with an empty HOME: 6 of 6 steps in 17 min, 6 threads"
+place_6,310e1de,detailed placement,0.049,0.000,-0.272,110 (10 rounds),,,"SRAM pins on Metal3 tracks, rows cut 4 um in front of the pins; utilization 54% after repair"
+place_6,310e1de,scan chains,-0.053,-0.081,-0.257,,,,"chains 1,027 to 1,065 flops as in place_5"
+cts_6,310e1de,clock tree and fast hold stage (one corner per mode),-0.029,-0.040,0.051,,,,"divider clocked early (clk_div2 0.73 ns after the group mean, was 1.7); 21 pad repeaters; capture -0.005, shift +1.461; 844 hold buffers (1.0% of cell area)"
