@@ -22,3 +22,10 @@ ci_6,d8444aa,global placement (CI),,,,,,,".ci/run on a clean checkout with an em
 place_6,310e1de,detailed placement,0.049,0.000,-0.272,110 (10 rounds),,,"SRAM pins on Metal3 tracks, rows cut 4 um in front of the pins; utilization 54% after repair"
 place_6,310e1de,scan chains,-0.053,-0.081,-0.257,,,,"chains 1,027 to 1,065 flops as in place_5"
 cts_6,310e1de,clock tree and fast hold stage (one corner per mode),-0.029,-0.040,0.051,,,,"divider clocked early (clk_div2 0.73 ns after the group mean, was 1.7); 21 pad repeaters; capture -0.005, shift +1.461; 844 hold buffers (1.0% of cell area)"
+ci_7,ba764ec,global placement (CI),,,,,,,".ci/run on a clean checkout with an empty HOME: 6 of 6 steps in 18.7 min, 6 threads (function 580 s, flow 426 s, early 99 s)"
+place_7,d1a8a5a,detailed placement,0.032,0.000,-0.284,,,,"pad rings on the supplies; the congestion estimate stopped in FastRoute (GRT-0228) and is not counted"
+place_7,d1a8a5a,scan chains,-0.040,-0.088,-0.262,,,,"chains 1,027 to 1,065 flops"
+cts_7,a06048a,clock tree and fast hold stage (one corner per mode),-0.868,-5.738,0.052,,,,"pad-pin port budgets: func slow misses on scan_in into SCD behind the input hold delay cells; capture +0.473, shift +1.281; 933 hold buffers"
+route_7,f71f885,global route (two corners),-14.131,,-4.300,124 (30 rounds),,,"global-route parasitics; 6 threads; antenna repair 543 to 0 (799 jumpers, 594 diodes)"
+route_7,f71f885,detailed route,,,,,8 at iteration 40,,"first pass; 154 antenna nets; violations in the 2 um gap between the back-to-back middle macro rows"
+signoff_7,f71f885,sign-off (partial),-17.044,,-1.743,124,0 (router check),,"route_7 without the ECO; shift IR 0.146% at 43.9 mW; drc and lvs not reported"

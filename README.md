@@ -9,12 +9,13 @@ absolute differences, refines the accepted template by sign-LMS, and reports an
 fourteen single-port SRAMs, a pad ring of 71 pads and a daisy-chained control
 ring. The design is built flat as one level, `cocoon`.
 
-![Placed chip, 3.92 x 2.42 mm](doc/images/placement.png)
+![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed placement of run place_4 (`runs/place-bands.rst`),
-with the template macros on the north and south core edges and the two engine
-bands between them. The chip is not signed off: it has been taken through the
-clock tree, and its first detailed route had not finished.
+The picture is the detailed route of run route_7 (`runs/routing.rst`), with
+the template macros on the north and south core edges, the history, COV and
+COEF macros back to back in the middle and the two engine bands between them.
+The chip is not signed off: `signoff/pending` lists what is open, and the
+section "Status" below says which figures come from which run and commit.
 
 ## RTL freeze
 
@@ -28,23 +29,39 @@ test.
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | bench run `latency`, commit 4dbdacb |
-| No dropped sample in the sustained workload | 0 dropped (RTL) | bench run `workload`, commit 4dbdacb |
-| Setup clean at the slow corner, 117.5 MHz | -0.238 ns in func, -0.057 ns in capture, +1.499 ns in shift, after the clock tree with placement parasitics, one corner per mode (open) | run cts_5, `runs/clock-tree.rst` |
-| Hold clean at both corners, every mode | +0.012 ns at worst over func, capture and shift, after the clock tree with placement parasitics | run cts_5 |
-| No routing overflow or violation | 102 tracks of global-route overflow; detailed routing at 13 violations after 45 iterations, unfinished (open) | run route_5, `runs/routing.rst` |
-| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_5, `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | not yet measured | |
-| Hold buffers under 10% of cell area | 1,151 buffers, 1.5% of cell area | run cts_5 |
-| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run place_5, `make check-chains`, `make sim-scan` |
-| Bench catches 85% of mutants, 70% in control logic | 28 of 30, 19 of 20 | `signoff run ... --only mutants`, commit 4dbdacb |
-| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | `signoff run ... --only coverage`, commit 4dbdacb |
-| Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64) | `make synth` |
+| Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | `signoff run ... --only bench`, run signoff_fn_7, commit f71f885 |
+| No dropped sample in the sustained workload | 0 dropped (RTL) | run signoff_fn_7 |
+| Setup clean at the slow corner, 117.5 MHz | func -17.044 ns slow, -6.515 typical, -0.822 fast, on long nets around the macro rows (open) | run signoff_7, commit f71f885 (`runs/signoff.rst`) |
+| Hold clean at both corners, every mode | func hold -1.743 ns slow, -1.098 ns fast; capture input hold -1.886 ns slow (open; the slow-corner ECO is not yet signed off) | run signoff_7 |
+| No routing overflow or violation | 124 tracks of global-route overflow after 30 rounds; 8 detailed-route violations after 40 iterations, all in the 2 um gap between the back-to-back middle macro rows (open) | run route_7, `runs/routing.rst` |
+| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_7, `make check-floorplan` |
+| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.146% (1.75 mV) at 43.9 mW; func and BIST not yet read (open) | run signoff_7 |
+| Hold buffers under 10% of cell area | 933 buffers after the fast-corner hold stage (1.1% of cell area after the tree) | run cts_7 |
+| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run place_7, `make check-chains`; `make sim-scan` on place_5 |
+| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20) | run signoff_fn_7 |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | run signoff_fn_7 |
+| Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64); 67,240 cells in the synthesized netlist without synthesis buffers, within sign-off's 1.5 times the planned 64,000 | `make synth`; sign-off check size |
 
 Figures from the RTL rest on the kit's behavioural SRAM models. Timing figures
-at placement use ideal clocks and estimated wires, so they are estimates.
-`signoff/pending` lists every open item with its figure and cause, and
-`runs/` records each run that decided something.
+before routing use estimated wires, so they are estimates; figures at
+sign-off use the kit's extraction rules, whose maximum and minimum RC are the
+nominal capacitance times 1.12 and 0.88. `signoff/pending` lists every open
+item with its figure and cause, and `runs/` records each run that decided
+something.
+
+## Status
+
+The first run of `make signoff` (run signoff_7, 10 cores, commit f71f885) ran
+on the route of run route_7 finished without the ECO stage (`FINISH_INPUT=5_1_route`),
+for time; `runs/signoff.rst` lists every check it reported. Passed: lock,
+design, size, bench, placement, structure, coverage, equiv, grid, parasitics,
+corners, exceptions, constrained, sdc, macros, gatesim, mutants, and the
+router's own check (0 violations on the extracted route). Failed: slack,
+electrical, clocks, antenna and crossings. DRC, LVS, the functional-workload
+power and IR, rtl, faults and goals had not reported when the session ended.
+Own checks: floorplan, hold area, chains and the chain flush on the final
+netlist passed; the four-state X-check stopped before simulating (its compiled
+model was missing) and the BIST sessions on the final netlist had not ended.
 
 ## Tools
 
@@ -59,8 +76,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 |---|---|
 | `make ci` | the test command: lint, the shift-phase proof, the bench with coverage and mutants under `signoff`, the flow through global placement, the early sign-off of the placed database and the SRAM input check |
 | `make bench` | all bench runs on the RTL with Verilator |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/` (`5_2_eco` is the scripted timing ECO between routing and the final database) |
-| `make signoff` | everything to GDS, then `signoff run signoff/cocoon.toml`, its shift and BIST power variants, and the own checks on the final netlist |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_2_hold` repairs hold with the fast corner alone, routing is `5_1_global_route` and `5_1_route`, and `5_2_eco` is the scripted ECO on the routed database (slow-corner slew, capacitance, setup and hold on extracted wires) |
+| `flow/mode_report.tcl` | one stage's timing in every mode with one corner loaded (`MODE_STAGE`, `MODE_CORNER`), as sign-off times it |
+| `make supply-sources` | the feed points of the drop analysis, for `[power] sources` in `signoff/cocoon.toml` |
+| `make signoff` | everything to GDS, then `signoff run signoff/cocoon.toml`, its shift and BIST power variants, and the own checks on the final netlist, side by side (`SIGNOFF_JOBS`), each with a log in `build/signoff/logs`; `RECORD=--record` renews `runs/signoff.csv` |
 | `make check-chains`, `make sim-scan` | chain count, groups and balance; a flush of every chain with the staggered group clocks (Icarus) |
 | `make check-hold-area`, `make xcheck`, `make bist-netlist` | hold-buffer area under 10%; no control output unknown after reset (Icarus, four-state); the BIST sessions on a netlist (Verilator) |
 | `make formal` | the k-induction proof of the shift phase sequence |
@@ -68,8 +87,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit d8444aa, with an empty HOME, passed all six steps in 17 minutes on
-6 threads: function 478 s, flow through global placement 412 s, early sign-off 94 s.
+A run of `.ci/run` on a clean checkout of commit ba764ec, with an empty HOME, passed all six steps in 18.7 minutes on
+6 threads: function 580 s, flow through global placement 426 s, early sign-off 99 s.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
