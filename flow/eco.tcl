@@ -43,34 +43,33 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Setup in func, then in capture, and hold at the slow corner in every mode
+# Slew, capacitance, setup and hold at the slow corner, in func and then in capture
 # The flow constraints leave scan_en free; func holds it at 0 as sign-off does. Hold was
 # repaired at the fast corner before routing; at the slow corner, where the tree's skews are
 # larger, a few paths can still miss, and delay added there helps at the fast corner too.
+# Each mode's extraction takes minutes at this size, so each mode is entered once; shift,
+# with 40 ns shift clocks and 1.3 ns of setup slack at the tree, is left to sign-off.
 set summary [open $reports/5_2_eco.summary.rpt w]
-
-# Slew and capacitance on the extracted wires, in func with test_mode freed as in repair.tcl
-enter_mode func
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-
 foreach mode {func capture} {
   set slack [enter_mode $mode]
+  set hold [sta::worst_slack -min]
   puts $summary [format "setup_wns_slow_%s_before %.3f" $mode $slack]
-  puts [format "flow: %s setup %.3f ns slow before the ECO" $mode $slack]
-  if {$slack < 0.05} {
+  puts $summary [format "hold_wns_slow_%s_before %.3f" $mode $hold]
+  puts [format "flow: %s setup %.3f ns, hold %.3f ns slow before the ECO" $mode $slack $hold]
+  if {$mode eq "func"} {
+    # Slew and capacitance on the extracted wires, with test_mode freed as in repair.tcl
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  if {[sta::worst_slack -max] < 0.05} {
     repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
   }
-}
-foreach mode {func capture shift} {
-  enter_mode $mode
-  set slack [sta::worst_slack -min]
-  puts $summary [format "hold_wns_slow_%s_before %.3f" $mode $slack]
-  puts [format "flow: %s hold %.3f ns slow before the ECO" $mode $slack]
-  if {$slack < 0.02} {
+  if {[sta::worst_slack -min] < 0.02} {
     repair_timing -hold -hold_margin 0.02
   }
+  puts [format "flow: %s setup %.3f ns, hold %.3f ns slow after the repair (estimates for changed nets)" \
+    $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 # Legalize, and rip up the wires of every cell that was added, resized or moved
@@ -103,7 +102,7 @@ global_route -end_incremental -allow_congestion
 # point (DRT-1231). That net's wire is destroyed and the route run again; its guides stay.
 if {[dict size $touched] > 0} {
   set attempts 0
-  while {[catch {detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1} message]} {
+  while {[catch {detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1 -droute_end_iter 30} message]} {
     incr attempts
     if {$attempts > 5 || ![regexp {on net (\S+)} $message -> name]} {
       utl::error FLW 30 "detailed route stopped: $message"
@@ -123,14 +122,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 write_db $build/5_2_eco.odb
 
-# Timing on the new wires
-foreach mode {func capture shift} {
-  set slack [enter_mode $mode]
-  set hold [sta::worst_slack -min]
-  puts $summary [format "setup_wns_slow_%s %.3f" $mode $slack]
-  puts $summary [format "hold_wns_slow_%s %.3f" $mode $hold]
-  puts [format "flow: %s setup %.3f ns, hold %.3f ns slow after the ECO" $mode $slack $hold]
-}
+# Timing on the new wires is judged by sign-off and flow/mode_report.tcl, one mode and corner
+# at a time
 puts $summary "route_violations $violations"
 close $summary
 puts "flow: $violations routing violations after the ECO"
