@@ -713,17 +713,22 @@ north to south the core holds:
 
 * T0 T1 T2 T3 (R0, pins south), flush with the north core edge
 * engine 0's band, about 540 um high
-* H0 H1 on the west and COEF on the east (MX, pins north), back to back with
-  H2 H3 on the west and COV on the east (R0, pins south)
+* H0 on the west edge, H1 halfway and COEF on the east edge (MX, pins north),
+  standing on H2, H3 and COV (R0, pins south) below them
 * engine 1's band, about 540 um high
 * T4 T5 T6 T7 (MX, pins north), flush with the south core edge
 
 Each engine's band faces its four template macros and its two history macros,
 so the 384 bits that an engine reads each cycle never cross another band. The
-middle rows leave a passage of about 800 um between the history macros and
-COV/COEF. Whitening, covariance and the coefficient update gather there beside
-COV and COEF, and detection, history, the ring and the BIST sessions join the
-two bands through it. Halos of 20 um sit on every macro side where no pins face,
+middle rows leave two passages of 422 um, one on each side of H1/H3, so no net
+between the bands has to go more than about 400 um sideways to cross. With a
+single passage of 800 um east of H1/H3, nets between the bands were routed
+around the history macros and carried up to 1 pF (run route_7). Whitening,
+covariance and the coefficient update gather beside COV and COEF, and
+detection, history, the ring and the BIST sessions join the two bands through
+the passages. H0 sits flush on H2, since their pin edges lie a whole number of
+Metal3 tracks apart, and COEF stands 0.1 um above COV, so no routing gap is
+left between the middle rows. Halos of 20 um sit on every macro side where no pins face,
 and a region 40 um deep in front of each macro's pins holds the logic that
 captures its read data. Macros sit on the site grid in x and rise from a row
 boundary by the least amount (0.21 to 0.31 um) that puts a horizontal Metal3

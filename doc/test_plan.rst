@@ -191,6 +191,12 @@ Runs
        writes a word of its own into each of the fourteen SRAMs (COV after
        the reset that follows the shift) and reads all of them back in the
        opposite order, so an access that took a stale address would show.
+   * - sessions
+     - ``+test=sessions``
+     - The first part of bist alone: all fourteen controllers in one run and
+       the same checks, ending after ``bist_end``. It is the run that
+       ``make bist-netlist`` uses on the final netlist, where the whole bist
+       run would take hours.
    * - shift
      - ``+test=shift``
      - 4,000 cycles of random scan_in with test_mode and scan_en at 1 and clk
@@ -198,7 +204,9 @@ Runs
 
 The bulk loads of coefficients, templates and counts, the read-backs that are
 not timed against the stream, and the last section of resets_fifo drive the
-ring at 50 MHz to save simulation time. Every other protocol check and every
+ring at 50 MHz to save simulation time. The power workloads (workload, bist and
+sessions) never do, because sign-off accepts no clock faster than its
+constraint's period, and drive the ring at 10 MHz throughout. Every other protocol check and every
 access that is timed against the stream runs at 10 MHz. The ``refine_cancel``
 bit is part of every status check, with the value that the model gives.
 

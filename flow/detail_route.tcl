@@ -12,31 +12,6 @@ set file [open $reports/5_1_global_route.route.rpt r]
 set global_figures [read $file]
 close $file
 
-# Guides marked congested by a later global route
-# Antenna repair on the detailed route routes the changed nets again in the global router,
-# which marks guides through its old overflow as congested; the detailed router then refuses
-# the whole design (DRT-0352, run route_6). Those guides are made again unmarked, so that the
-# detailed router judges them itself.
-proc unmark_congested_guides {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    foreach guide [$net getGuides] {
-      if {![$guide isCongested]} continue
-      set layer [$guide getLayer]
-      set via_layer [$guide getViaLayer]
-      set box [$guide getBox]
-      set jumper [$guide isJumper]
-      set term [$guide isConnectedToTerm]
-      odb::dbGuide_destroy $guide
-      set new [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $new setIsJumper $jumper
-      $new setIsConnectedToTerm $term
-      incr count
-    }
-  }
-  return $count
-}
-
 # Detailed route on the pinned thread count
 # Run route_5 was down to 45 violations after 16 iterations and spent two more hours in
 # stubborn-tile passes on the last dozen. The cap ends the stage in bounded time; what is left

@@ -11,10 +11,18 @@ set reports $build/reports
 set constraints [file dirname $::env(FLOW_SDC)]
 
 # Extracted parasitics of the routed wires
+# extract_parasitics only annotates the database; the timer sees the wires once their SPEF is
+# read. Without read_spef the first ECO timed every routed net as a bare pin load: func setup
+# read +0.203 ns on route_7, where sign-off's extraction read -17.044 ns, and repair_design
+# found no slew or capacitance miss. The rules are nominal; sign-off's slow corner takes their
+# capacitance times 1.12, and so does this stage.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  global platform
+  global platform build
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $build/5_2_eco.slow.spef
+  read_spef $build/5_2_eco.slow.spef
 }
 
 # Constraints of one mode, with parasitics extracted from the routed wires
@@ -95,26 +103,43 @@ puts "flow: [dict size $touched] nets rerouted after the ECO"
 puts $summary "eco_nets [dict size $touched]"
 global_route -end_incremental -allow_congestion
 
-# Route the changes, then fill and connect supplies again
-# With nothing changed the routed wires stand as they are.
-# The router can stop on a wire of an untouched net that it cannot read back (DRT-1010, a
-# non-orthogonal segment at an SRAM pin on the trial route) or on a pin without an access
-# point (DRT-1231). That net's wire is destroyed and the route run again; its guides stay.
+# Route every net again from its guides, unless nothing changed
+# Read back into detailed_route, the first route's wires at off-grid pins (SRAM pin middles,
+# pad pins) became non-orthogonal segments that stopped the run (DRT-1010). On route_7 six
+# rounds of removing the nets it named found 250 to 300 new ones each time, while the wires
+# in the database are orthogonal. The guides stay, so each net keeps its global route.
+set route_end_iter 40
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set route_end_iter $::env(ROUTE_END_ITER)
+}
 if {[dict size $touched] > 0} {
-  set attempts 0
-  while {[catch {detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1 -droute_end_iter 30} message]} {
-    incr attempts
-    if {$attempts > 5 || ![regexp {on net (\S+)} $message -> name]} {
-      utl::error FLW 30 "detailed route stopped: $message"
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      utl::error FLW 31 "detailed route stopped on $name, which has no wire to remove: $message"
-    }
-    puts "flow: detailed route stopped on $name ($message); its wire is removed and the route run again"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
+  puts "flow: wires of $rerouted more nets removed; every net is routed again from its guides"
+  puts $summary "eco_wires_removed $rerouted"
+  puts "flow: [unmark_congested_guides] congested guides unmarked"
+  detailed_route -output_drc $reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    -droute_end_iter $route_end_iter
   set violations [drt::detailed_route_num_drvs]
+
+  # One round of antenna repair, as after the first detailed route
+  set antennas [check_antennas -report_file $reports/5_2_eco.antenna.rpt]
+  puts "flow: $violations routing violations, $antennas antenna nets after the ECO route"
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+    puts "flow: [unmark_congested_guides] congested guides unmarked"
+    detailed_route -output_drc $reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+      -droute_end_iter $route_end_iter
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/5_2_eco.antenna.rpt]
+  }
+  puts $summary "antenna_nets $antennas"
 } else {
   set violations "unchanged"
 }

@@ -144,15 +144,18 @@ remove_io_rows
 
 global_connect
 
-# Macro rows from north to south, with the side their pins face
+# Macro rows, with the side their pins face
 # The template rows stand on the core edges and face the two engine bands. The history rows
-# and COV/COEF stand back to back in the middle, with a passage between the bands east of
-# the history macros.
+# and COV/COEF stand back to back in the middle: H0/H2 on the west edge, COV/COEF on the east
+# edge and H1/H3 halfway between, so that two passages of about 420 um join the bands. With
+# one passage of 800 um east of H1/H3 (route_7), nets between the bands west of it were
+# routed around H1/H3 and sign-off read them at up to 1 pF. The south middle row is placed
+# first, and each north middle macro sits on the one below it.
 set macro_rows {
-  {T0 T1 T2 T3}   R0 south north west
-  {H0 H1 COEF}    MX north middle split
-  {H2 H3 COV}     R0 south middle split
-  {T4 T5 T6 T7}   MX north south west
+  {T0 T1 T2 T3}   R0 south north pack
+  {H2 H3 COV}     R0 south middle spread
+  {H0 H1 COEF}    MX north middle spread
+  {T4 T5 T6 T7}   MX north south pack
 }
 set halo 20.0
 
@@ -220,23 +223,42 @@ set north_bottom [row_below [expr {$core_top - $template_height}]]
 set south_top [expr {$core_bottom + $template_height}]
 set middle [row_below [expr {($north_bottom + $south_top) / 2.0}]]
 
-# Place the rows: from the west edge, and in split rows the last macro on the east edge
+# Place the rows. A packed row runs from the west edge with a halo between macros. A spread
+# row has its first macro on the west edge, its last on the east edge and its middle one
+# halfway between them; the north middle row takes the x of the row below, and its macros
+# sit on the ones below with their pins on a track. For H0 on H2 that is flush (the pin
+# edges lie 565 tracks apart); COEF stands 0.1 um above COV. The first route left its only
+# violations in the 2 um gap that row boundaries had put between the middle rows.
+set column_x {}
+set below {}
 foreach {memories orientation facing where fill} $macro_rows {
   set x $core_left
   set count 0
+  set row_x {}
+  set row_top {}
   foreach memory $memories {
     set inst [dict get $macros $memory]
     lassign [size_of $inst] width height
-    incr count
-    if {$fill eq "split" && $count == [llength $memories]} {
-      set x [site_left_of [expr {$core_right - $width}]]
+    if {$fill eq "spread"} {
+      if {$count == [llength $memories] - 1} {
+        set x [site_left_of [expr {$core_right - $width}]]
+      } elseif {[llength $below] > 0} {
+        set x [lindex $column_x $count]
+      } elseif {$count > 0} {
+        # Halfway between the west macro's east edge and the east macro's west edge
+        set last [dict get $macros [lindex $memories end]]
+        set last_width [lindex [size_of $last] 0]
+        set east_x [site_left_of [expr {$core_right - $last_width}]]
+        set west_end [expr {$core_left + [lindex [size_of [dict get $macros [lindex $memories 0]]] 0]}]
+        set x [site_left_of [expr {($west_end + $east_x - $width) / 2.0}]]
+      }
     }
     switch $where {
       north  { set y $north_bottom }
       south  { set y $core_bottom }
       middle {
-        if {$orientation eq "MX"} {
-          set y $middle
+        if {[llength $below] > 0} {
+          set y [lindex $below $count]
         } else {
           set y [row_below [expr {$middle - $height}]]
         }
@@ -245,7 +267,16 @@ foreach {memories orientation facing where fill} $macro_rows {
     set y [pins_on_track $y $height $orientation]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts "flow: $memory [$inst getName] at $x $y $orientation, pins $facing"
+    lappend row_x $x
+    lappend row_top [expr {$y + $height}]
+    incr count
     set x [site_left_of [expr {$x + $width + $halo + 0.479}]]
+  }
+  if {$fill eq "spread" && [llength $below] == 0} {
+    set column_x $row_x
+    set below $row_top
+  } else {
+    set below {}
   }
 }
 

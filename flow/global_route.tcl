@@ -125,20 +125,22 @@ puts "flow: global route overflow $overflow in the congestion report"
 # read paths between the host access unit and the SRAMs, and the SRAM outputs into the
 # engines, then carried 0.8 to 1.4 pF behind one- and two-drive cells: slow-corner func setup
 # read -7.557 ns with global-route parasitics where placement estimates read -0.029 ns.
-# Slew, capacitance and long wires are repaired first, then setup and hold, each followed by
+# Slew, capacitance and long wires are repaired first, then setup, each followed by
 # legalization and an incremental global route of the changed nets. The clk and clk_div2
 # crossings stay out of this two-corner session, as in the tree stage.
 proc grt_report {label} {
   puts [format "flow: %s: setup %.3f ns slow, hold %.3f ns fast (global-route parasitics)" $label \
     [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
-# GRT_REPAIR=1 runs this repair. It is off by default: in run route_7 repair_design took
-# 20 minutes at this size (727 buffers in 454 nets, setup -14.131 to -3.050 ns) and setup
-# repair 7 more (to -0.996 ns), because each change is routed again incrementally; the hold
-# repair then chased the forwarded clock's mixed latencies at the event port (-4.300 ns on
-# evt_data[1], 828 endpoints) and had not ended after 15 minutes. The slew, capacitance and
-# setup repair is left to the ECO on extracted parasitics, with the slow corner alone.
-set grt_repair 0
+# GRT_REPAIR=0 leaves this repair out. In run route_7, without it, sign-off read func setup at
+# -17.044 ns and 1,795 slew misses on routed nets that go around the middle macro rows; the
+# global route's estimate (-14.131 ns) saw them, the placement's did not. In that run, with the
+# repair tried, repair_design took 20 minutes (727 buffers in 454 nets, to -3.050 ns) and
+# setup repair 7 more (to -0.996 ns). Hold is not repaired here: in this two-corner session
+# the repair chased the forwarded clock's mixed latencies at the event port (-4.300 ns on
+# evt_data[1]) and had not ended after 15 minutes. Hold is left to the slow-corner ECO on
+# extracted parasitics, after the fast-corner hold stage before routing.
+set grt_repair 1
 if {[info exists ::env(GRT_REPAIR)]} {
   set grt_repair $::env(GRT_REPAIR)
 }
@@ -158,7 +160,6 @@ set_false_path -from [get_clocks clk] -to [get_clocks clk_div2]
 set_false_path -from [get_clocks clk_div2] -to [get_clocks clk]
 set_false_path -hold -to [get_ports {evt_data[*] evt_valid trig[*]}]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_global_route.repair_timing.rpt

@@ -248,3 +248,28 @@ proc report_congestion {name} {
     close $file
   }
 }
+
+# Guides marked congested by a later global route
+# Antenna repair on the detailed route routes the changed nets again in the global router,
+# which marks guides through its old overflow as congested; the detailed router then refuses
+# the whole design (DRT-0352, run route_6). Those guides are made again unmarked, so that the
+# detailed router judges them itself.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set new [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+      incr count
+    }
+  }
+  return $count
+}

@@ -130,6 +130,8 @@ class Case:
         self.rng = random.Random(seed)
         self.noise_seed = self.rng.randrange(1, 1 << 16)
         self.ring_ns = ring_ns
+        # Power workloads never run the ring faster than its signed-off 100 ns
+        self.load_ns = 20.0
         self.trig_alternatives = trig_alternatives
         self.ops = []
         self.actions = []
@@ -720,7 +722,7 @@ def cov_preload(count, diagonal):
 # Cases
 def ring_load(c):
     """Bulk loads run the ring at 50 MHz to save simulation time; every protocol check runs at 10 MHz"""
-    c.ring_period(20.0)
+    c.ring_period(c.load_ns)
 
 
 def read_back(c, places, alternatives=False):
@@ -748,6 +750,7 @@ def place_access(c, target_ns):
 def workload(tune=None):
     """Functional burst, then detection, matching and refinement checks after the power window"""
     c = Case("workload", seed=11, limit_cycles=200)
+    c.load_ns = 100.0
     c.options = [{"update_delay": d} for d in (1, 2, 3)]
     waves = [c.add_wave(w) for w in standard_waves()]
     held = 1 << 9 | 1 << 40
@@ -1205,27 +1208,46 @@ def resets():
     return c
 
 
+def bist_run(c, enable, figures, **fields):
+    """One BIST session on the memories in enable, then its result and status checks"""
+    c.bist_select(enable, 0)
+    c.access()
+    c.bist_select(enable, enable)
+    c.access()
+    if figures:
+        c.mark("bist_start")
+    c.command(bist_start=1, **fields)
+    c.poll(STATUS["bist_done"] | STATUS["bist_busy"], STATUS["bist_done"], 40, sessions=True)
+    if figures:
+        c.mark("bist_end")
+    c.at(c.now[0], c.now[0], lambda chip: (chip.unblock(), setattr(chip, "bist_running", False)))
+    c.emit("CHECK_BIST", a=enable, b=0, data=enable << 32)
+    c.check_status(STATUS["bist_fail"] | STATUS["bist_busy"] | STATUS["refine_cancel"], 0)
+
+
+def sessions():
+    """Every BIST session once, as the start of bist, for runs on the final netlist"""
+    c = Case("sessions", seed=17, limit_cycles=200)
+    c.load_ns = 100.0
+    for w in standard_waves():
+        c.add_wave(w)
+    c.set_cfg(run=1)
+    bist_run(c, (1 << MEMS) - 1, True)
+    c.check_status(STATUS["port_open"], STATUS["port_open"])
+    c.end()
+    return c
+
+
 def bist():
     """Every BIST session through the ring, with traffic before and after"""
     c = Case("bist", seed=17, limit_cycles=200)
+    c.load_ns = 100.0
     waves = [c.add_wave(w) for w in standard_waves()]
     templates = templates_for(c.waves)
     everything = (1 << MEMS) - 1
 
     def run(enable, figures, **fields):
-        c.bist_select(enable, 0)
-        c.access()
-        c.bist_select(enable, enable)
-        c.access()
-        if figures:
-            c.mark("bist_start")
-        c.command(bist_start=1, **fields)
-        c.poll(STATUS["bist_done"] | STATUS["bist_busy"], STATUS["bist_done"], 40, sessions=True)
-        if figures:
-            c.mark("bist_end")
-        c.at(c.now[0], c.now[0], lambda chip: (chip.unblock(), setattr(chip, "bist_running", False)))
-        c.emit("CHECK_BIST", a=enable, b=0, data=enable << 32)
-        c.check_status(STATUS["bist_fail"] | STATUS["bist_busy"] | STATUS["refine_cancel"], 0)
+        bist_run(c, enable, figures, **fields)
 
     # Run all sessions with run set: the port closes during the run and opens after it
     c.set_cfg(run=1)
@@ -1306,7 +1328,7 @@ def shift():
     return c
 
 
-CASE_LIST = [workload_tuned, latency, host, update, resets_fifo, resets, bist, shift]
+CASE_LIST = [workload_tuned, latency, host, update, resets_fifo, resets, bist, sessions, shift]
 
 
 def main():

@@ -116,3 +116,64 @@ not ended after 15 minutes, so the run was stopped. The repair stays in the
 script, off by default, with the event outputs kept out of its hold repair;
 the route of record skips it and leaves slew, capacitance and setup to the
 ECO on extracted parasitics.
+
+Two passages through the middle rows: route_8
+---------------------------------------------
+
+Sign-off on route_7 (run signoff_7) read func setup at -17.044 ns at the slow
+corner. The worst path ran through a NAND-type gate that drove 987 fF over
+5.5 mm of wire to a single load 360 um away, on the other side of H1 and H3.
+Its guides from the global route were already 5.5 mm long. Every net between
+the two engine bands west of x = 1,950 um had to reach the single passage east
+of H1/H3, and FastRoute took many of them around through whatever capacity was
+left, down to the strip below the south macro row. Placement and its repair
+saw only the 360 um Steiner estimate, so the nets were left on one- and
+two-drive cells. Global-route parasitics did show the detours (-14.131 ns).
+
+The fix is in the floorplan. H0/H2 stand on the west edge, COV/COEF on the
+east edge, and H1/H3 halfway between them, which leaves two passages of
+422 um (382 um between the halos) instead of one of 800 um. The north middle
+macros now sit directly on the south ones. H0 on H2 is flush, because their
+pin edges lie exactly 565 tracks apart, and COEF stands 0.1 um above COV. This
+removes the 2 um gap where route_7 had its eight detailed-route violations.
+`scripts/check_floorplan.py` now requires two passages of at least 350 um. A
+copy of the facts with H1/H3 moved next to H0/H2 fails it
+(`passage 1 between the bands -20.0 um wide`).
+
+The repair on global-route parasitics is now on by default, without its hold
+repair (see route_7).
+
+============================  ==============  ==============
+Figure                        route_7         route_8
+============================  ==============  ==============
+Global-route overflow         124             102
+Total wire length             10.52 m         10.07 m
+Slow setup, GR parasitics     -14.131 ns      -3.637 ns
+after ``repair_design``       -3.050 ns       -1.408 ns (468 buffers in 314 nets)
+after setup repair            -0.996 ns       -0.428 ns
+Detailed-route violations     8 (40 iter.)    0
+Antenna nets after the round  15              14
+Extracted func setup, slow    -17.020 ns      -2.522 ns
+============================  ==============  ==============
+
+route_8 was run with 8 threads and took 37 minutes for the global route
+with its repair and 62 minutes for the detailed route with one antenna round.
+The extracted figures are the ECO stage's own reading, taken before its
+repairs. It extracts with the kit's rules, scales capacitance by 1.12 as
+sign-off does at the slow corner, and reads the SPEF back.
+
+ECO stage fixes
+---------------
+
+The first ECO read func setup at +0.203 ns on route_7, where sign-off read
+-17.044 ns on the same route. `extract_parasitics` only annotates the
+database. Without `write_spef` and `read_spef` the timer saw no wire at all,
+so `repair_design` found no slew or capacitance miss. The stage now reads
+the SPEF back and reports -17.020 ns on route_7, within 24 ps of sign-off.
+
+Its detailed route then stopped on `DRT-1010` (non-orthogonal wire) on nets
+at SRAM and pad pins. In route_7's database these wires are orthogonal, as a
+dump of net37288 shows: the pin-middle jog is two segments. The router merged
+them into one segment when it read them back. Six rounds of removing the
+named nets each found 250 to 300 new ones, so the stage now removes every
+signal wire and routes again from the guides, followed by one antenna round.

@@ -11,7 +11,8 @@ UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 HALO_UM = 20.0
 BAND_MIN_UM = 450.0
-PASSAGE_MIN_UM = 600.0
+PASSAGES = 2
+PASSAGE_MIN_UM = 350.0
 # An SRAM pin is 0.26 um deep on the pin edge; a track should pass through its middle
 PIN_INSET_UM = 0.13
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -175,12 +176,20 @@ def check_macros(facts, check):
                 continue
             check.expect(covered(strip, keepouts), f"{name} keep-out on its {side} side")
 
-    # Passage between the bands, east of the history macros
-    middle = [macros[name]["box"] for name in ("H0", "H1", "H2", "H3", "COV", "COEF") if name in macros]
-    history_east = max(box[2] for box in middle if box[0] < (core[0] + core[2]) / 2)
-    update_west = min(box[0] for box in middle if box[0] >= (core[0] + core[2]) / 2)
-    passage = update_west - history_east - 2 * HALO_UM
-    check.expect(passage >= PASSAGE_MIN_UM, f"passage between the bands {passage:.1f} um wide, at least {PASSAGE_MIN_UM:.0f} um")
+    # Passages between the bands: the stretches of core width that no middle-row macro covers,
+    # less a halo on each side; two of them, each at least PASSAGE_MIN_UM wide
+    middle = sorted((macros[name]["box"][0], macros[name]["box"][2])
+                    for name in ("H0", "H1", "H2", "H3", "COV", "COEF") if name in macros)
+    passages = []
+    covered_to = core[0]
+    for west, east in middle:
+        if west > covered_to + 1e-6:
+            passages.append(west - covered_to - (HALO_UM if covered_to > core[0] else 0.0) - HALO_UM)
+        covered_to = max(covered_to, east)
+    check.expect(len(passages) >= PASSAGES, f"{len(passages)} passages between the bands, at least {PASSAGES}")
+    for number, width in enumerate(passages):
+        check.expect(width >= PASSAGE_MIN_UM,
+                     f"passage {number + 1} between the bands {width:.1f} um wide, at least {PASSAGE_MIN_UM:.0f} um")
 
 
 def check_pads(facts, check):

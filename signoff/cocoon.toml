@@ -102,6 +102,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from one branch of its group's clock to another keeps the shifted bit for half a cycle in a lockup latch, so the branches' skew cannot cost shift hold"
 
+# Shift phase counter on the raw core reset
+# List the counter apart from the reset synchronizers. Outside shift scan_en holds it at its reset
+# value of 0, so the release of rst_n never changes it.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_shift_phase.phase_q"]
+modes = ["func"]
+reason = "the shift phase counter is held at its reset value while scan_en is 0, so the release of rst_n is never a transition, and in shift the tester times rst_n"
+
 # Resets assert asynchronously and release through two-flop synchronizers
 [[crossing]]
 scheme = "reset"
@@ -116,21 +126,47 @@ modes = ["capture", "shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives every reset as a timed input"
 
 # Sample FIFO between smp_clk and the core clock
+# Name bit 3 of each pointer by the binary count, because synthesis merges the equal top bits
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ingress.write_gray", "u_core.u_ingress.read_gray", "u_core.u_ingress.overflow_toggle"]
-reason = "Gray-coded FIFO pointers and a toggle, one bit changing per transfer"
+from = ["u_core.u_ingress.write_gray", "u_core.u_ingress.read_gray", "u_core.u_ingress.write_binary[3]", "u_core.u_ingress.read_binary[3]", "u_core.u_ingress.overflow_toggle"]
+reason = "Gray-coded FIFO pointers and a toggle, one bit changing per transfer (the top Gray bit is the binary count's top bit)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ingress.entry"]
 reason = "FIFO words are read only after the write pointer that covers them has been synchronized"
 
+# Sample port enable into the write side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bist_session.state_q", "u_core.u_covariance.sweep_done", "u_core.u_ring.cfg[36]", "u_core.u_ring.cfg_valid"]
+to = ["u_core.u_ingress.u_sync_enable.stage1_q"]
+reason = "the level that opens the sample port (run, cfg_valid, sweep_done, no BIST run), taken into smp_clk through a two-flop synchronizer"
+
 # Control ring handshakes between ring_clk and the core clock
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_ring.request_q", "u_core.u_ring.ack_q", "u_core.u_ring.read_toggle_q", "u_core.u_ring.cfg_valid"]
 reason = "request, acknowledge and read toggles of the configuration, status and memory handshakes, and the configuration-valid level"
+
+# Configuration transfer, ring to core
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.cfg_shadow_q", "u_core.u_ring.bist_enable_q", "u_core.u_ring.xfer_cfg_q", "u_core.u_ring.xfer_cmd_q"]
+reason = "shadows and transfer flags are written with the request toggle and held until the acknowledgment returns, and the core copies them after the synchronized toggle"
+
+# Host memory command, ring to core
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.host_cmd_op", "u_core.u_ring.host_cmd_mem", "u_core.u_ring.host_cmd_addr", "u_core.u_ring.host_cmd_data"]
+reason = "MEM fields are written with the request toggle and held until the acknowledgment returns, and host_access takes them at host_cmd_valid, which follows the synchronized toggle"
+
+# Status snapshot and read result, core to ring
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.status_core_q", "u_core.u_host_access.rd_data"]
+reason = "the snapshot and the read word are written before their acknowledge or read toggle and held until the next transfer or read, and the ring takes them after the synchronized toggle"
 
 # Scan inputs in functional mode, where they reach only the chains' scan data pins
 [[timing.port]]

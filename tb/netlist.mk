@@ -23,7 +23,9 @@ xcheck-fault:
 	    echo "xcheck-fault: FAIL, the check missed the tied reset of $$net"; exit 1; \
 	  fi
 
-# Bench run bist on the netlist, in Verilator
+# Bench run sessions (every BIST session, the start of run bist) on the netlist, in Verilator
+# The whole bist run takes 11 ms of simulated time, which the delayed cell models run at about
+# 0.4 us a second; sessions ends after the first 0.42 ms.
 BIST_NETLIST_DIR := $(NETLIST_DIR)/bist
 BIST_NETLIST_MODELS := $(filter-out $(BENCH_KIT)/sg13g2_stdcell.v,$(BENCH_MODELS))
 
@@ -43,8 +45,8 @@ $(BIST_NETLIST_DIR)/obj/cocoon_tb: $(BIST_NETLIST_DIR)/netlist.path $(NETLIST) t
 
 bist-netlist: $(BIST_NETLIST_DIR)/obj/cocoon_tb
 	@log=$(BIST_NETLIST_DIR)/bist.log; start=$$(date +%s); \
-	  echo "bist-netlist: running bist on $(NETLIST)"; \
-	  timeout 3600 stdbuf -oL $(BIST_NETLIST_DIR)/obj/cocoon_tb +test=bist +period_ns=8.51 2>&1 | tee $$log \
+	  echo "bist-netlist: running sessions on $(NETLIST)"; \
+	  timeout 3600 stdbuf -oL $(BIST_NETLIST_DIR)/obj/cocoon_tb +test=sessions +period_ns=8.51 2>&1 | tee $$log \
 	    | grep --line-buffered -E "ERROR|^FIGURE|^test |\] (shift|reset) "; \
 	  echo "bist-netlist: $$(( $$(date +%s) - start )) s"; \
 	  if grep -q "^BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then echo "bist-netlist: FAIL"; exit 1; fi; \
