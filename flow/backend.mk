@@ -79,10 +79,10 @@ signoff: $(FLOW_BUILD)/6_final.gds
 signoff-main:
 	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(BUILD)/signoff/cocoon -j $(THREADS)
 signoff-shift:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=shift -D power_mode=shift \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D variant=shift -D workload=shift -D power_mode=shift \
 	  -D power_from=shift_start_ns -D power_to=shift_end_ns --out $(BUILD)/signoff/cocoon-shift -j $(THREADS)
 signoff-bist:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D workload=bist \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D variant=bist -D workload=bist \
 	  -D power_from=bist_start_ns -D power_to=bist_end_ns --out $(BUILD)/signoff/cocoon-bist -j $(THREADS)
 
 # Hold buffers under 10% of the cell area; the check must fail on a netlist made mostly of them

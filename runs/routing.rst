@@ -177,3 +177,18 @@ dump of net37288 shows: the pin-middle jog is two segments. The router merged
 them into one segment when it read them back. Six rounds of removing the
 named nets each found 250 to 300 new ones, so the stage now removes every
 signal wire and routes again from the guides, followed by one antenna round.
+
+The ECO on route_8: eco_8
+-------------------------
+
+The ECO stage ran on route_8 with 8 threads, in a scratch build. Its own
+extraction read func setup at -2.522 ns and hold at -1.845 ns, and capture hold
+at -5.061 ns, at the slow corner. `repair_design` found 149 slew, 200
+capacitance and 41 fanout misses. It resized 65 cells and inserted 136 buffers
+in 344 nets. Setup repair then reached -0.836 ns (estimated for the changed
+nets), and hold repair inserted 75 buffers in func and 227 in capture. The
+changed nets were rerouted globally (2,563 nets), and all 81,270 wires were
+routed again from their guides. After 40 iterations one spacing fault was left
+on TopMetal1 (nets _032384_ and _032407_ at 2,847 um, 1,870 um). The antenna
+round took the antenna nets from 98 to 6. The stage took 75 minutes, most of
+it in the detailed route.

@@ -1,3 +1,80 @@
+Sign-off on route_8: signoff_8
+=============================
+
+The steps of ``make signoff`` were run at commit 8a6feb8, 4 at a time with 4
+threads each, on the final database of run route_8 written straight from the
+route (``FINISH_INPUT=5_1_route``). The ECO stage ran beside it in a scratch
+build (run eco_8, below). The GDS with seal ring and fill took 12 minutes.
+
+============  ==================================  ==================================
+Check         signoff_7 (route_7)                 signoff_8 (route_8)
+============  ==================================  ==================================
+slack         func setup -17.044 ns slow          func setup -2.515 ns slow, typical
+              (-6.515 typical, -0.822 fast)       and fast met
+              func hold -1.743 / -1.098 ns        func hold -1.845 / -1.333 ns
+              (slow / fast)                       (ring_clk scan paths)
+electrical    1,795 slew, 438 capacitance pins    304 slew, 164 capacitance pins
+clocks        func port skew 1.87 ns (one         func port skew met; capture and
+              register); capture 159 registers    shift port skew up to 3.20 ns on
+              over 1.2 ns                         ring registers (496 over);
+                                                  5 clock pins at 722 ps typical
+antenna       15 nets                             14 nets
+crossings     617 unlisted, 3 items failed        1 item failed (sample-port enable)
+============  ==================================  ==================================
+
+The setup path is from ``u_host_access.mem_q[1]`` to the address register of
+T6. It runs on long nets with two-drive cells (a ``nor2_2`` with 281 fF and a
+``buf_2`` with 611 fF). The clock pad's output carries 671 fF at a slew of
+1.87 ns, and the third group's clock gate (``lgcp_1``) drives 187 fF at
+1.17 ns. The func hold misses are on the ring's scan paths (``cfg_sr`` to
+``cfg_shadow_q`` SCD). There the ring_clk tree puts the two flops 2.5 ns apart
+(2.102 ns and 4.596 ns at the slow corner). The capture misses are the pad
+inputs of the ring (``ring_rst_n`` removal at -5.370 ns, ``ring_cs`` hold).
+
+The crossings check now has an entry for every crossing. The one failure is
+in the design. ``port_enable`` (``rtl/cocoon_core.sv``) combines
+``cfg.run``, ``cfg_valid``, ``sweep_done`` and the BIST session state in
+logic ahead of the sample-clock synchronizer ``u_ingress.u_sync_enable``. A
+step of the session state from 01 to 10 can therefore pulse it. Synchronizing
+the registered ``stream_q`` would fix it. The change has not been made, since
+the RTL is frozen and every database of this run predates the report.
+
+Passed so far: lock, design, size, structure, placement, bench, coverage,
+grid, equiv, parasitics, corners, constrained, exceptions, sdc. The own
+checks also passed: floorplan, chains, hold area (953 buffers, 1.2% of the
+cell area), the chain flush on the final netlist, the four-state X-check on
+the final netlist, and every BIST session on the final netlist (run sessions,
+1,780 s in Verilator). The shift workload read 43.8 mW, and its IR drop passed.
+Its only failed item was the stale ``cocoon:ir`` row. The BIST variant's power
+run failed on the final netlist. After the shift burst, two read-backs
+returned 0 (ops 168 and 172), while the RTL run passes. That cause is not
+found.
+
+Later the routing check passed (0 router violations, no open, short or wire
+outside the die), and so did the functional workload's power. DRC, LVS, the
+functional workload's IR, macros, gatesim, rtl, mutants, faults, goals and
+record had not reported when the session ended. The DRC decks had run for
+over 90 minutes at four jobs beside the other steps.
+
+ECO trial on route_8: eco_8
+---------------------------
+
+The ECO's database (run eco_8) was finished, streamed and checked with
+``signoff run --only slack,clocks,electrical,antenna,routing,power,ir`` in a
+scratch configuration that points at it. Hold improved against signoff_8: func
+-0.010 ns slow and -0.651 ns fast, capture -1.051 ns fast (ring_cs), and shift
+-0.925 ns slow. Func setup got worse, at -3.007 ns slow, from the read data of
+T3 (``A_DOUT[43]``) into its capture register. Its functional workload read
+87.5 mW and an IR drop of 0.315% (3.78 mV), within the limit. The ECO routes every net again
+from its guides, and some SRAM output nets came out longer. T3's ``A_DOUT[6]``
+now drives 413 fF against its limit of 64 fF, and its ``A_DIN[8]`` has a slew
+of 3.27 ns. Slew misses fell from 304 to 155 pins and capacitance misses from
+164 to 97. Antenna nets fell from 14 to 6. The routing check found one
+TopMetal1 spacing fault (VSS and ``_043957_`` at 1,679 um, 1,798 um). The
+ECO's own route had reported a different one, between two signal nets. Because of the setup loss and that fault,
+route_8 without the ECO remains the database of record.
+
+
 First full sign-off: signoff_7
 ==============================
 

@@ -1,9 +1,12 @@
 include = "signoff/cocoon.limits.toml"
+# Each power variant has a name of its own, so that an open item can be listed for it alone
+name = "cocoon-$variant"
 design = "design.json"
 patience = 4
 
 # Power workload: the functional burst by default; the shift and BIST variants set these
 [vars]
+variant = "main"
 workload = "workload"
 power_mode = "func"
 power_from = "burst_start_ns"

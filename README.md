@@ -11,9 +11,11 @@ ring. The design is built flat as one level, `cocoon`.
 
 ![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed route of run route_7 (`runs/routing.rst`), with
-the template macros on the north and south core edges, the history, COV and
-COEF macros back to back in the middle and the two engine bands between them.
+The picture is the detailed route of run route_8 (`runs/routing.rst`), with
+the template macros on the north and south core edges and the two engine bands
+between them. In the middle, H0/H2 stand on the west edge, COV/COEF on the
+east edge and H1/H3 halfway between, which leaves two passages between the
+bands.
 The chip is not signed off: `signoff/pending` lists what is open, and the
 section "Status" below says which figures come from which run and commit.
 
@@ -31,14 +33,14 @@ test.
 |---|---|---|
 | Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | `signoff run ... --only bench`, run signoff_fn_7, commit f71f885 |
 | No dropped sample in the sustained workload | 0 dropped (RTL) | run signoff_fn_7 |
-| Setup clean at the slow corner, 117.5 MHz | func -17.044 ns slow, -6.515 typical, -0.822 fast, on long nets around the macro rows (open) | run signoff_7, commit f71f885 (`runs/signoff.rst`) |
-| Hold clean at both corners, every mode | func hold -1.743 ns slow, -1.098 ns fast; capture input hold -1.886 ns slow (open; the slow-corner ECO is not yet signed off) | run signoff_7 |
-| No routing overflow or violation | 124 tracks of global-route overflow after 30 rounds; 8 detailed-route violations after 40 iterations, all in the 2 um gap between the back-to-back middle macro rows (open) | run route_7, `runs/routing.rst` |
-| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run place_7, `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.146% (1.75 mV) at 43.9 mW; func and BIST not yet read (open) | run signoff_7 |
-| Hold buffers under 10% of cell area | 933 buffers after the fast-corner hold stage (1.1% of cell area after the tree) | run cts_7 |
-| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run place_7, `make check-chains`; `make sim-scan` on place_5 |
-| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20) | run signoff_fn_7 |
+| Setup clean at the slow corner, 117.5 MHz | func -2.515 ns slow on long nets from host access to the template SRAMs; typical and fast met (open) | run signoff_8, route of run route_8 at commit 8a6feb8 (`runs/signoff.rst`) |
+| Hold clean at both corners, every mode | func hold -1.845 ns slow and -1.333 ns fast on ring_clk scan paths; capture removal -5.370 ns on ring_rst_n; shift hold -2.296 ns (open). The ECO on that route (run eco_8) reached func hold -0.010 ns slow, -0.651 ns fast, but lost setup (-3.007 ns) | runs signoff_8 and eco_8 |
+| No routing overflow or violation | 102 tracks of global-route overflow after 30 rounds; 0 detailed-route violations; 14 antenna nets after one antenna round (open) | run route_8, commit 8a6feb8, `runs/routing.rst` |
+| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run route_8 (floorplan), `make check-floorplan` |
+| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.134% (1.61 mV) at 43.8 mW; functional workload: 0.315% (3.78 mV) at 87.5 mW, read on the ECO database of run eco_8; BIST workload: not known, the bist run fails on the final netlist (open) | run signoff_8 |
+| Hold buffers under 10% of cell area | 953 hold buffers, 1.2% of the standard-cell area on the final netlist | run signoff_8, `make check-hold-area` |
+| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run route_8 (placement), `make check-chains`; `make sim-scan` on the final netlist of signoff_8 |
+| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20) | `signoff run --only lock,design,bench,coverage,mutants` at commit 8a6feb8 (2 threads) |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | run signoff_fn_7 |
 | Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64); 67,240 cells in the synthesized netlist without synthesis buffers, within sign-off's 1.5 times the planned 64,000 | `make synth`; sign-off check size |
 
@@ -51,17 +53,26 @@ something.
 
 ## Status
 
-The first run of `make signoff` (run signoff_7, 10 cores, commit f71f885) ran
-on the route of run route_7 finished without the ECO stage (`FINISH_INPUT=5_1_route`),
-for time; `runs/signoff.rst` lists every check it reported. Passed: lock,
-design, size, bench, placement, structure, coverage, equiv, grid, parasitics,
-corners, exceptions, constrained, sdc, macros, gatesim, mutants, and the
-router's own check (0 violations on the extracted route). Failed: slack,
-electrical, clocks, antenna and crossings. DRC, LVS, the functional-workload
-power and IR, rtl, faults and goals had not reported when the session ended.
-Own checks: floorplan, hold area, chains and the chain flush on the final
-netlist passed; the four-state X-check stopped before simulating (its compiled
-model was missing) and the BIST sessions on the final netlist had not ended.
+The sign-off of record is run signoff_8: the steps of `make signoff` at commit
+8a6feb8, on the route of run route_8 finished without the ECO stage
+(`FINISH_INPUT=5_1_route`). `runs/signoff.rst` lists every check that it
+reported. Passed: lock, design, size, structure, placement,
+bench, coverage, grid, equiv, parasitics, corners, constrained, exceptions,
+sdc, routing (0 violations) and the functional-workload power. Open: slack,
+electrical, clocks, antenna and crossings, each listed in `signoff/pending`.
+DRC, LVS, the functional-workload IR, gatesim, rtl, mutants, faults, goals and
+record had not reported when the session ended, so `runs/signoff.csv` is not
+yet written. The shift workload's power and IR passed (43.8 mW, 0.134%). The
+BIST workload's bench run fails on the final netlist after its shift burst.
+The own checks passed: floorplan, hold area, chains, the chain flush and the
+four-state X-check on the final netlist, and every BIST session on the final
+netlist.
+
+The ECO stage (`flow/eco.tcl`) now reads its extraction back as SPEF, and it
+routes every net again from its guides. On route_8 (run eco_8) it improved
+hold, slew and antennas, but lost 0.5 ns of setup on SRAM read paths and left
+one spacing fault. `make final` builds the ECO database, while the figures of
+record come from the route without it.
 
 ## Tools
 
@@ -87,8 +98,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit ba764ec, with an empty HOME, passed all six steps in 18.7 minutes on
-6 threads: function 580 s, flow through global placement 426 s, early sign-off 99 s.
+A run of `.ci/run` on a clean checkout of commit 8a6feb8, with an empty HOME,
+passed all six steps in 33.7 minutes on 3 threads, beside other runs: function
+1,263 s, flow through global placement 586 s, early sign-off 155 s.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
