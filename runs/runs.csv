@@ -32,5 +32,5 @@ signoff_7,f71f885,sign-off (partial),-17.044,,-1.743,124,0 (router check),,"rout
 route_8,8a6feb8,global route (two corners),-0.428,,-4.276,102 (30 rounds),,,"two passages through the middle rows; -3.637 ns before the repair on global-route parasitics (468 buffers in 314 nets); 8 threads"
 route_8,8a6feb8,detailed route,,,,,0,,"138 antenna nets after the first pass, 14 after one round; 62 min"
 eco_8,8a6feb8,ECO on route_8 (slow corner; extracted),-0.836,,0.021,,1 (40 iterations),,"-2.522 ns before; setup estimated on changed nets; every wire routed again from its guides; 6 antenna nets"
-signoff_8,8a6feb8,sign-off (partial),-2.515,-748.4,-1.845,102,0 (router check),,"func slow setup and hold; route_8 without the ECO; worst hold -2.296 ns in capture and shift; electrical 304 slew and 164 capacitance pins; 14 antenna nets; shift 43.8 mW, IR 0.134%; drc, lvs, func IR, mutants not reported"
+signoff_8,8a6feb8,sign-off (partial),-2.515,-748.4,-1.845,102,0 (router check),,"func slow setup and hold; route_8 without the ECO; worst hold -2.296 ns in capture and shift; electrical 304 slew and 164 capacitance pins; 14 antenna nets; shift 43.8 mW, IR 0.134%; func IR 0.32%; drc, lvs, mutants not reported"
 eco_8,8a6feb8,sign-off of the ECO (slack to ir only),-3.007,-889.3,-0.010,,1 (router check),,"func slow setup and hold; worst hold -1.051 ns (capture fast, ring_cs); 155 slew and 97 capacitance pins; 6 antenna nets; func workload 87.5 mW, IR 0.315%"

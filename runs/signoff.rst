@@ -51,9 +51,11 @@ returned 0 (ops 168 and 172), while the RTL run passes. That cause is not
 found.
 
 Later the routing check passed (0 router violations, no open, short or wire
-outside the die), and so did the functional workload's power. DRC, LVS, the
-functional workload's IR, macros, gatesim, rtl, mutants, faults, goals and
-record had not reported when the session ended. The DRC decks had run for
+outside the die), and so did the functional workload's power and IR (0.32%, or
+3.81 mV, on VDD and 0.27% on VSS). Its only failed IR item was the stale
+``cocoon:ir`` row, which has since been removed. The power figure in mW is
+written only at the end of the run. DRC, LVS, macros, gatesim, rtl, mutants,
+faults, goals and record had not reported when the session ended. The DRC decks had run for
 over 90 minutes at four jobs beside the other steps.
 
 ECO trial on route_8: eco_8

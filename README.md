@@ -37,7 +37,7 @@ test.
 | Hold clean at both corners, every mode | func hold -1.845 ns slow and -1.333 ns fast on ring_clk scan paths; capture removal -5.370 ns on ring_rst_n; shift hold -2.296 ns (open). The ECO on that route (run eco_8) reached func hold -0.010 ns slow, -0.651 ns fast, but lost setup (-3.007 ns) | runs signoff_8 and eco_8 |
 | No routing overflow or violation | 102 tracks of global-route overflow after 30 rounds; 0 detailed-route violations; 14 antenna nets after one antenna round (open) | run route_8, commit 8a6feb8, `runs/routing.rst` |
 | Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run route_8 (floorplan), `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.134% (1.61 mV) at 43.8 mW; functional workload: 0.315% (3.78 mV) at 87.5 mW, read on the ECO database of run eco_8; BIST workload: not known, the bist run fails on the final netlist (open) | run signoff_8 |
+| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.134% (1.61 mV) at 43.8 mW; functional workload: 0.32% (3.81 mV) on VDD and 0.27% on VSS (run signoff_8), and 0.315% at 87.5 mW on the ECO database (run eco_8); BIST workload: not known, the bist run fails on the final netlist (open) | run signoff_8 |
 | Hold buffers under 10% of cell area | 953 hold buffers, 1.2% of the standard-cell area on the final netlist | run signoff_8, `make check-hold-area` |
 | Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run route_8 (placement), `make check-chains`; `make sim-scan` on the final netlist of signoff_8 |
 | Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20) | `signoff run --only lock,design,bench,coverage,mutants` at commit 8a6feb8 (2 threads) |
@@ -58,9 +58,9 @@ The sign-off of record is run signoff_8: the steps of `make signoff` at commit
 (`FINISH_INPUT=5_1_route`). `runs/signoff.rst` lists every check that it
 reported. Passed: lock, design, size, structure, placement,
 bench, coverage, grid, equiv, parasitics, corners, constrained, exceptions,
-sdc, routing (0 violations) and the functional-workload power. Open: slack,
+sdc, routing (0 violations), and the functional workload's power and IR (0.32%). Open: slack,
 electrical, clocks, antenna and crossings, each listed in `signoff/pending`.
-DRC, LVS, the functional-workload IR, gatesim, rtl, mutants, faults, goals and
+DRC, LVS, gatesim, rtl, mutants, faults, goals and
 record had not reported when the session ended, so `runs/signoff.csv` is not
 yet written. The shift workload's power and IR passed (43.8 mW, 0.134%). The
 BIST workload's bench run fails on the final netlist after its shift burst.
