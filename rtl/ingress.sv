@@ -37,10 +37,12 @@ module ingress (
   logic [3:0] write_gray_at_read;
 
   // Synchronize enable and read pointer
+  // The write side takes the registered stream_q, so that no glitch of the enable logic
+  // ahead of it can reach the synchronizer.
   sync_bit u_sync_enable (
     .clk      (clk_smp),
     .rst_n    (rst_fifo_wr_n),
-    .data_in  (port_enable),
+    .data_in  (stream_q),
     .data_out (write_enable_sync)
   );
 
