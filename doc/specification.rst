@@ -441,6 +441,11 @@ While scan_en is 1 every SRAM wrapper holds ``A_MEN``, ``A_BIST_EN`` and
 ``A_BIST_MEN`` low. The macro selects its BIST port whenever ``A_BIST_EN`` is 1,
 whatever ``A_MEN`` is, so without this hold the chains would write the arrays
 during shift. Shift therefore neither writes the arrays nor adds SRAM power.
+The arrays are not kept across a scan session, though. Shift leaves the SRAM
+enable registers and the BIST controllers in whatever state the chains gave
+them, so the capture cycles after it and the first edges of the following reset
+can write any array. After a scan session you must reset the chip and load every
+array again, as after a BIST run.
 ``scan_out`` is driven low outside test mode.
 
 

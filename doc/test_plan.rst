@@ -186,11 +186,15 @@ Runs
        session only are busy at a time, that the port is closed while
        ``bist_busy`` is 1 and open after it, and every ``done`` and ``fail``
        bit. Then traffic, a run of S3 in mid-traffic with the contents
-       reloaded, traffic again, and a shift burst with scan_en after which
-       coefficients and templates must be unchanged. Before the shift the host
-       writes a word of its own into each of the fourteen SRAMs (COV after
-       the reset that follows the shift) and reads all of them back in the
-       opposite order, so an access that took a stale address would show.
+       reloaded, traffic again, and a shift burst with scan_en followed by a
+       reset of every domain. After it no BIST status bit may be set, the
+       coefficients are loaded again and read back with a covariance word
+       that the reset's sweep must have cleared, and the host writes a word of
+       its own into each of the fourteen SRAMs and reads all of them back in
+       the opposite order, so an access that took a stale address would show.
+       The arrays are not expected to survive the shift: on a netlist the
+       burst scrambles the SRAM enable registers and BIST controllers, and
+       the first edges after it can write any array.
    * - sessions
      - ``+test=sessions``
      - The first part of bist alone: all fourteen controllers in one run and

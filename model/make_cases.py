@@ -1290,30 +1290,26 @@ def bist():
     c.wait_idle()
     c.expect_status(0xFFFF0000 | OPEN | STATUS["refine_cancel"])
 
-    # Write a word of its own into every SRAM but COV, which the reset sweeps
+    # Shift with scan_en, then reset every domain
     c.set_cfg(run=0)
     c.access()
-    own = [(mem, (37 * mem + 11) % MEM_WORDS[mem], c.rng.getrandbits(64)) for mem in range(MEMS)]
-    ring_load(c)
-    for mem, addr, data in own:
-        if mem != MEM_COV:
-            c.write(mem, addr, data)
-
-    # Wait for mem_busy to fall, because the shift stops the ring clock and would cut off the last write
-    c.access(result=True)
-    c.ring_period(100.0)
-
-    # Shift with scan_en: the arrays keep their contents
     c.emit("MONITOR", flags=0)
     c.emit("SHIFT", a=256)
     c.reset(RST_CORE | RST_SAMPLE | RST_RING)
     c.emit("MONITOR", flags=1)
     c.access(next_mem=1)
-    ring_load(c)
-    c.reads([(MEM_COEF, 0), (MEM_COEF, 255), (MEM_T0, 0), (MEM_T0 + 3, 0x1FF), (MEM_COV, 8 * 5 + 3)])
+    c.expect_status(STATUS["bist_busy"] | STATUS["bist_done"] | STATUS["bist_fail"])
 
-    # Read every SRAM's own word back, in the opposite order to the writes
-    c.write(MEM_COV, own[MEM_COV][1], own[MEM_COV][2])
+    # Reload the coefficients, because the burst leaves the SRAM enable registers scrambled and
+    # the first clock edges after it may write any array; only the covariance sweep is defined
+    ring_load(c)
+    load_coef(c)
+    c.reads([(MEM_COEF, 0), (MEM_COEF, 255), (MEM_COV, 8 * 5 + 3)])
+
+    # Write a word of its own into every SRAM and read them back in the opposite order
+    own = [(mem, (37 * mem + 11) % MEM_WORDS[mem], c.rng.getrandbits(64)) for mem in range(MEMS)]
+    for mem, addr, data in own:
+        c.write(mem, addr, data)
     c.reads([(mem, addr) for mem, addr, _ in reversed(own)])
     c.end()
     return c

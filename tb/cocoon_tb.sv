@@ -503,6 +503,9 @@ module cocoon_tb;
   endtask
 
   // Scan shift burst
+  // On a netlist the burst scrambles every scan flop, the SRAM enable registers and BIST
+  // controllers included, so the capture cycles after it and the first edges of the next reset
+  // can write any array. Reset the chip and reload the arrays before reading them back.
   task automatic shift_burst(input int cycles, input bit figures);
     logic [31:0] state;
     real start;
