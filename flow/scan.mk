@@ -4,7 +4,7 @@ SCAN_CHAINS := $(FLOW_BUILD)/reports/3_4_scan.chains.json
 SCAN_NETLIST ?= $(FLOW_BUILD)/3_4_scan.v
 SCAN_SIM := $(BUILD)/scan_sim
 
-.PHONY: scan check-chains check-chains-fault sim-scan sim-scan-fault
+.PHONY: scan check-chains check-chains-fault sim-scan sim-scan-fault sim-scan-sram-fault
 
 # Chains stitched by placement, with the chain file and a netlist beside the database
 $(eval $(call stage,3_4_scan,$(FLOW_BUILD)/3_3_place.odb,scan,))
@@ -42,3 +42,13 @@ sim-scan-fault: $(SCAN_CHAINS) $(SCAN_NETLIST)
 	@grep -Eq "scan_tb: chain 3 length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches" $(SCAN_SIM)_fault/run.log
 	@test $$(grep -Ec "scan_tb: chain [0-9] length [0-9]+, [0-9]+ bits compared, 0 mismatches" $(SCAN_SIM)_fault/run.log) -eq 7
 	@echo "sim-scan-fault: the broken chain was caught"
+
+# The simulation must fail when one SRAM takes A_MEN from a constant 1 in shift
+sim-scan-sram-fault: $(SCAN_CHAINS) $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_SIM)_sram_fault
+	@set -o pipefail; if python3 scripts/scan_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(SCAN_SIM)_sram_fault \
+	    --tie-enable 0 | tee $(SCAN_SIM)_sram_fault/run.log; then \
+	  echo "sim-scan-sram-fault: the tied enable went unseen"; exit 1; fi
+	@grep -Eq "scan_tb: SRAM enables high on [1-9][0-9]* edges of the shift" $(SCAN_SIM)_sram_fault/run.log
+	@test $$(grep -Ec "scan_tb: chain [0-9] length [0-9]+, [0-9]+ bits compared, 0 mismatches" $(SCAN_SIM)_sram_fault/run.log) -eq 8
+	@echo "sim-scan-sram-fault: the tied enable was caught"

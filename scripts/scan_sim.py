@@ -88,12 +88,45 @@ def break_chain(netlist_text, chain, target):
     log(f"chain {chain['chain']} broken: {flops[middle]} takes its scan data from ahead of {flops[middle - 1]}")
 
 
+def sram_instances(netlist_text):
+    """Names of the SRAM macros in the netlist, in order of appearance."""
+    names = re.findall(r"^\s*(?:" + "|".join(SRAMS) + r")\s+(\\\S+|\w+)\s*\(", netlist_text, re.M)
+    if not names:
+        raise RuntimeError("no SRAM macro in the netlist")
+    return names
+
+
+def sram_watch(names, target):
+    """Include file for the bench: one enable bit per macro, any of its three array enables."""
+    with open(target, "w") as file:
+        file.write("// SRAM array enables, written by scripts/scan_sim.py\n")
+        file.write(f"localparam int SRAMS = {len(names)};\n")
+        file.write("wire [SRAMS-1:0] sram_enable;\n")
+        for index, name in enumerate(names):
+            pins = " | ".join(f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+                              for pin in ("A_MEN", "A_BIST_EN", "A_BIST_MEN"))
+            file.write(f"assign sram_enable[{index}] = {pins};\n")
+    log(f"{len(names)} SRAM macros watched in {target}")
+
+
+def tie_enable(netlist_text, name, target):
+    """Netlist whose macro takes A_MEN from a constant 1, as if its shift gating were lost."""
+    pattern = re.compile(r"(\n\s*\w+\s+" + re.escape(name) + r"\s*\((?:[^;])*?\.A_MEN\()(\\\S+\s|[^()\s]*)(\s*\))")
+    match = pattern.search(netlist_text)
+    if not match:
+        raise RuntimeError(f"no A_MEN pin of {plain(name)} in the netlist")
+    with open(target, "w") as file:
+        file.write(netlist_text[:match.start(2)] + "1'b1" + netlist_text[match.end(2):])
+    log(f"{plain(name)} takes A_MEN from a constant 1")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="netlist written from the stitched database")
     parser.add_argument("chains", help="chain file of the scan stage")
     parser.add_argument("--work", required=True, help="folder for the build and the log")
     parser.add_argument("--break-chain", type=int, help="skip one flop of this chain in a copy of the netlist")
+    parser.add_argument("--tie-enable", type=int, help="tie one SRAM's A_MEN to 1 in a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulation")
     arguments = parser.parse_args()
@@ -115,6 +148,11 @@ def main():
         if arguments.break_chain is not None:
             netlist = os.path.join(arguments.work, "broken.v")
             break_chain(netlist_text, chains[arguments.break_chain], netlist)
+        macros = sram_instances(netlist_text)
+        sram_watch(macros, os.path.join(arguments.work, "sram_watch.vh"))
+        if arguments.tie_enable is not None:
+            netlist = os.path.join(arguments.work, "tied.v")
+            tie_enable(netlist_text, macros[arguments.tie_enable], netlist)
 
         cells, pads, srams = kit_paths()
         delayed = os.path.join(arguments.work, "cells.v")
@@ -127,7 +165,7 @@ def main():
 
     # Build
     image = os.path.join(arguments.work, "scan_tb.vvp")
-    compile_command = ["iverilog", "-g2012", "-s", "scan_tb", "-o", image,
+    compile_command = ["iverilog", "-g2012", "-s", "scan_tb", "-o", image, "-I", arguments.work,
                        "tb/scan_tb.sv", netlist, delayed, pads, stubs] + srams
     log(f"compiling {netlist}")
     build = subprocess.run(compile_command, capture_output=True, text=True)
@@ -167,7 +205,8 @@ def main():
     # Verdict
     reports = [line for line in lines if re.match(r"scan_tb: chain \d+ length", line)]
     passed = process.returncode == 0 and "scan_tb: PASS" in lines and len(reports) == CHAINS \
-        and all(", 0 mismatches" in line for line in reports)
+        and all(", 0 mismatches" in line for line in reports) \
+        and any(line.startswith("scan_tb: SRAM enables low") for line in lines)
     log("PASS" if passed else "FAIL")
     return 0 if passed else 1
 

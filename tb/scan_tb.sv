@@ -57,6 +57,19 @@ module scan_tb;
   bit pattern [CHAINS][MAX_BITS];
   logic observed [CHAINS][MAX_BITS];
 
+  // SRAM enables during shift
+  // The wrappers must hold every array enable low while scan_en is 1, whatever the chains
+  // hold. sram_watch.vh names the macros of the netlist under test.
+  `include "sram_watch.vh"
+  bit shifting = 1'b0;
+  int enabled_edges = 0;
+  always @(posedge clk) begin
+    if (shifting && sram_enable !== '0) begin
+      if (enabled_edges == 0) $display("scan_tb: SRAM enables %b at %0t ns in shift", sram_enable, $time);
+      enabled_edges++;
+    end
+  end
+
   // Watchdog
   initial begin
     #50ms;
@@ -110,6 +123,7 @@ module scan_tb;
     // Enter shift between edges: the next edge goes to group 0
     @(negedge clk);
     scan_en = 1'b1;
+    shifting = 1'b1;
     for (int chain = 0; chain < CHAINS; chain++) begin
       observed[chain][0] = scan_out[chain];
       scan_in[chain] = pattern[chain][0];
@@ -133,6 +147,8 @@ module scan_tb;
       end
     end
 
+    shifting = 1'b0;
+
     // Each bit leaves a chain exactly its length in shifts after it entered, inverted once for
     // every flop that shifts from Q_N
     failures = 0;
@@ -151,10 +167,15 @@ module scan_tb;
                                           pattern[chain][first - length[chain]] ^ invert[chain]));
       if (mismatches != 0) failures++;
     end
-    if (failures == 0) begin
+    if (enabled_edges == 0) begin
+      $display("scan_tb: SRAM enables low on every edge of the shift, %0d SRAMs", SRAMS);
+    end else begin
+      $display("scan_tb: SRAM enables high on %0d edges of the shift", enabled_edges);
+    end
+    if (failures == 0 && enabled_edges == 0) begin
       $display("scan_tb: PASS");
     end else begin
-      $display("scan_tb: FAIL, %0d chains do not flush", failures);
+      $display("scan_tb: FAIL, %0d chains do not flush, SRAM enables high on %0d edges", failures, enabled_edges);
     end
     $finish;
   end
