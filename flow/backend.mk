@@ -1,14 +1,19 @@
 # Layout flow from the clock tree to GDS and sign-off
 
-.PHONY: cts hold route final gds
+.PHONY: cts hold route eco final gds
 
 # Clock tree, routing and the final database, each from the previous database
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_scan.odb,cts,))
 $(eval $(call stage,4_2_hold,$(FLOW_BUILD)/4_1_cts.odb,hold,))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_hold.odb,global_route,))
 $(eval $(call stage,5_1_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route,-gui))
+$(eval $(call stage,6_final,$(FLOW_BUILD)/5_1_route.odb,finish,))
+
+# The ECO stays out of the chain
+# On route_8 it closed func hold but routed every net again from its guides, and setup lost
+# 0.5 ns on the SRAM read nets (run eco_8). 'make eco' runs it as a trial, and
+# 'make final FINISH_INPUT=5_2_eco' finishes from it.
 $(eval $(call stage,5_2_eco,$(FLOW_BUILD)/5_1_route.odb,eco,))
-$(eval $(call stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,))
 $(FLOW_BUILD)/5_2_eco.odb: constraints/capture.sdc constraints/shift.sdc
 
 # The tree stage and the fast-corner hold stage also repair hold in the test modes
@@ -23,6 +28,7 @@ supply-sources: $(FLOW_BUILD)/2_2_grid.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
 hold: $(FLOW_BUILD)/4_2_hold.odb
 route: $(FLOW_BUILD)/5_1_route.odb
+eco: $(FLOW_BUILD)/5_2_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # GDS: the final DEF with the kit's layouts, then the seal ring and fill

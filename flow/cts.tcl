@@ -101,6 +101,29 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [dict size $macro_gates] SRAM clock pin pairs set aside"
 
+# Buffer the clock pads at the core edge
+# An input pad drives its core net weakly. On route_9 the clk pad on the north side drove the
+# tree's root buffer and the register-group root across the middle macro rows itself: at
+# global-route parasitics 0.78 pF, 2.1 ns of slew and 2.4 ns in the root buffer, clk latency
+# 5.0 to 6.0 ns and ring_clk skew 1.3 ns, against 2.3 ns and 0.1 ns at placement estimates.
+# A strong buffer right in front of each clock pad takes the long wire from the pad.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set margin [expr {10 * $dbu}]
+foreach pad {pad_clk pad_ring_clk pad_smp_clk} {
+  set iterm [[$block findInst $pad] findITerm p2c]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${pad}_buffer
+}
+detailed_placement
+puts "flow: clock pads buffered at the core edge"
+
 # Build the tree
 # One tree runs from the clk pad through the four group gates, the test muxes and the divider.
 # The kit's Liberty allows a fanout of 8, clock nets included, so leaves take at most 8 sinks
@@ -151,6 +174,35 @@ detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 sta::worst_slack -max
+
+# Drive the tree's roots from strong buffers
+# The group clock gates (sg13g2_lgcp_1, the only size) and the test muxes stand together near
+# the clk pad and feed root buffers 600 um to 1.1 mm away. On the global route of run route_10
+# these wires took detours: group 3's gate drove 0.63 pF with a 3.8 ns slew, and its branch
+# arrived 2.3 ns later than at placement. A buffer beside each such driver takes the wire.
+set root_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core\.u_clock_reset\.u_(gate[0-3]|mux_[a-z]+)\.u_cell$} [$inst getName]]} continue
+  lassign [$inst getLocation] driver_x driver_y
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set far 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$far < 100 * $dbu} continue
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name clock_root
+    incr root_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max
+puts "flow: $root_buffers clock gates and muxes drive a root buffer"
 
 # Group branches as built
 set gates [lmap group {0 1 2 3} {$block findInst u_core.u_clock_reset.u_gate$group.u_cell}]
@@ -366,7 +418,7 @@ puts [format "flow: divider clocked at %.3f ns from %s, clk_div2 registers at %.
 # inputs have 4 ns from the tester's 16 ns to the FIFO's falling edge, and smp_valid, whose
 # load stood 2.8 mm from its pad, missed by 0.86 ns with a 0.8 ns slew into its first gate
 # (run place_6). Each input pad whose loads stand more than 400 um away gets a strong buffer
-# at the core edge in front of it. Clock pads keep their trees.
+# at the core edge in front of it. Clock pads got theirs before the tree.
 set core [$block getCoreArea]
 set margin 10000
 set repeaters 0

@@ -8,12 +8,22 @@ set stage $::env(MODE_STAGE)
 open_stage $stage
 set block [ord::get_db_block]
 set reports $build/reports
+file mkdir $reports
 set constraints [file dirname $::env(FLOW_SDC)]
 set corner $::env(MODE_CORNER)
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 
+# Extract once and read the SPEF back in each mode
+# extract_parasitics alone only annotates the database, and the timer would see no wire. The
+# rules are nominal; sign-off scales their capacitance by 1.12 at the slow corner and by 0.88
+# at the fast corner, and so does this report.
 if {[grt::have_detailed_route $block]} {
   define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set factor [expr {$::env(MODE_CORNER) eq "slow" ? 1.12 : 0.88}]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  set spef $build/$::env(MODE_STAGE).$::env(MODE_CORNER).spef
+  write_spef $spef
   set parasitics extracted
 } elseif {[grt::have_routes]} {
   set parasitics global_route
@@ -28,7 +38,7 @@ foreach mode {func capture shift} {
   read_sdc $constraints/$mode.sdc
   source $platform/setRC.tcl
   switch $parasitics {
-    extracted { extract_parasitics -ext_model_file $platform/rcx_patterns.rules }
+    extracted { read_spef $spef }
     global_route { estimate_parasitics -global_routing }
     placement { estimate_parasitics -placement }
   }

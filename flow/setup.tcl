@@ -53,11 +53,17 @@ proc constrain_design {} {
 }
 
 # Routing layers, once the tracks exist
-# Signals route on Metal2 to TopMetal2; Metal1 carries the rails and pins.
+# Signals route on Metal2 to TopMetal2; Metal1 carries the rails and pins. Once the tree is
+# built its nets go on Metal5 to TopMetal2. On the lower layers the global route of run
+# route_10 took tree wires of 1 to 1.5 mm around the macro rows at 2.5 ohm/um, and single
+# stages of the ring clock's tree took 0.4 to 0.9 ns.
 set signal_layers {Metal2 TopMetal2}
+set clock_layers {Metal5 TopMetal2}
 proc set_routing {} {
-  global signal_layers
-  set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+  global signal_layers clock_layers
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  set clock [expr {$built ? $clock_layers : $signal_layers}]
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock -]
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-TopMetal2 0.15

@@ -87,11 +87,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 |---|---|
 | `make ci` | the test command: lint, the shift-phase proof, the bench with coverage and mutants under `signoff`, the flow through global placement, the early sign-off of the placed database and the SRAM input check |
 | `make bench` | all bench runs on the RTL with Verilator |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_2_hold` repairs hold with the fast corner alone, routing is `5_1_global_route` and `5_1_route`, and `5_2_eco` is the scripted ECO on the routed database (slow-corner slew, capacitance, setup and hold on extracted wires) |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_2_hold` repairs hold with the fast corner alone, routing is `5_1_global_route` and `5_1_route`, and `6_final` is written from the route. `make eco` runs the scripted ECO on the routed database (slow-corner slew, capacitance, setup and hold on extracted wires) as a trial, and `make final FINISH_INPUT=5_2_eco` finishes from it |
 | `flow/mode_report.tcl` | one stage's timing in every mode with one corner loaded (`MODE_STAGE`, `MODE_CORNER`), as sign-off times it |
 | `make supply-sources` | the feed points of the drop analysis, for `[power] sources` in `signoff/cocoon.toml` |
 | `make signoff` | everything to GDS, then `signoff run signoff/cocoon.toml`, its shift and BIST power variants, and the own checks on the final netlist, side by side (`SIGNOFF_JOBS`), each with a log in `build/signoff/logs`; `RECORD=--record` renews `runs/signoff.csv` |
-| `make check-chains`, `make sim-scan` | chain count, groups and balance; a flush of every chain with the staggered group clocks (Icarus) |
+| `make check-chains`, `make sim-scan` | chain count, groups and balance; a flush of every chain with the staggered group clocks (Icarus), with every SRAM array enable low on each shift edge |
 | `make check-hold-area`, `make xcheck`, `make bist-netlist` | hold-buffer area under 10%; no control output unknown after reset (Icarus, four-state); the BIST sessions on a netlist (Verilator) |
 | `make formal` | the k-induction proof of the shift phase sequence |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
