@@ -192,3 +192,105 @@ routed again from their guides. After 40 iterations one spacing fault was left
 on TopMetal1 (nets _032384_ and _032407_ at 2,847 um, 1,870 um). The antenna
 round took the antenna nets from 98 to 6. The stage took 75 minutes, most of
 it in the detailed route.
+
+Clock nets on the global route: route_9 to route_11
+---------------------------------------------------
+
+Run route_9 (commit de2f5bd, 8 threads) reached the global route and its
+repair, which left func setup at -3.325 ns before repair, with 190 tracks of
+overflow. The run ended with the session before its detailed route. A single
+global route of its hold database, timed at the slow corner alone, showed that
+the clock tree itself had grown. At placement estimates the clk branches
+arrived at 2.3 ns and the ring_clk registers within 0.12 ns of each other. On
+the global route clk arrived at 5.0 to 5.95 ns and ring_clk spread from 2.06
+to 3.32 ns. The clk pad drove the tree's root buffer and the register root
+across the middle macro rows by itself::
+
+   0.781 pF   2.145 ns slew   pad_clk/p2c (sg13g2_IOPadIn)
+              2.420 ns        clkbuf_0_core_clk/X (sg13g2_buf_16)
+
+Run route_10 (commit de2f5bd with the pad buffers of ``flow/cts.tcl``, 8
+threads) puts a sg13g2_buf_16 at the core edge in front of each clock pad (clk,
+ring_clk, smp_clk). Placement
+estimates still looked balanced, but the global route read -3.546 ns before
+repair and -1.734 ns after it (38 endpoints). A global route of its hold
+database at the slow corner showed clk arriving between 1.11 and 7.78 ns and
+ring_clk with 2.31 ns of skew. The pad was no longer the cause. The four group
+clock gates (sg13g2_lgcp_1, the only size the kit offers) stand together near
+the clk pad and fed root buffers 600 um to 1.1 mm away, and the router took
+those wires around the macro rows::
+
+   0.632 pF   3.843 ns slew   u_core.u_clock_reset.u_gate3.u_cell/GCLK (sg13g2_lgcp_1)
+              2.512 ns        clkbuf_regs_0_clk/X (sg13g2_buf_16)
+
+Within the ring_clk tree, single stages on 1 to 1.5 mm of Metal2 to Metal4 took
+0.4 to 0.9 ns (``clkbuf_1_0_2_u_core.clk_ring`` 0.933 ns into 0.222 pF).
+The placement estimate draws these nets as Steiner trees at the clock wire
+resistance of 2.5 ohm/um and sees neither the detours nor their delay.
+
+Run route_11 adds two changes to the tree stage and to routing:
+
+- A sg13g2_buf_16 beside every group gate and test mux whose loads stand more
+  than 100 um away (seven drivers), so that the gate drives a stub and the
+  buffer takes the long wire.
+- Tree nets route on Metal5 to TopMetal2 from the tree stage on, where the
+  thick top layers cost a fiftieth of the lower layers' resistance and the
+  signal congestion of Metal2 to Metal4 does not push them around.
+
+With both, the branches at placement estimates came out 2.7 to 2.9 ns slow,
+0.3 to 0.5 ns earlier, and needed no balancing buffer but one on each of two
+gates (group 3's skew 0.305 ns, was 0.900 ns).
+
+Both runs then routed to 0 detailed-route violations. Their extracted timing
+below comes from ``flow/mode_report.tcl`` on ``5_1_route``, with the kit's
+extraction rules and sign-off's scaling (capacitance times 1.12 slow, 0.88
+fast), one corner per session.
+
+============================  ==============  ==============  ==============
+Figure                        route_9         route_10        route_11
+============================  ==============  ==============  ==============
+Global-route overflow         190             192             186
+GR setup before repair        -3.325 ns       -3.546 ns       -2.069 ns
+after ``repair_design``       no change       -2.761 ns       -1.235 ns
+after setup repair            not finished    -1.734 ns       -0.688 ns
+Antenna nets, first pass      \-              142             139
+after one antenna round       \-              15              13
+Func setup, slow, extracted   \-              -4.802 ns       -2.820 ns
+Shift setup, slow             \-              -3.312 ns       +0.500 ns
+Capture setup, slow           \-              +2.040 ns       +2.958 ns
+Func hold, fast               \-              -1.434 ns       -1.297 ns
+Capture hold, fast            \-              -3.078 ns       -2.537 ns
+Shift hold, fast              \-              -1.799 ns       -1.488 ns
+============================  ==============  ==============  ==============
+
+route_11 took 32 minutes for the global route with its repair and 60 minutes
+for the detailed route and its antenna round, at 6 and 8 threads. It is the
+route of record for sign-off run signoff_11.
+
+What is left
+------------
+
+Two causes remain, both found on route_11.
+
+The global route's parasitics are short on long nets. Against the SPEF of the
+detailed route (slow corner), the estimate from the global route's guides gives
+the same capacitance on nets under 50 fF but only 0.6 to 0.7 of it on longer
+ones (median ratio 1.42 for 50 to 100 fF, 1.60 for 100 to 200 fF, 1.40
+above, over 13,131 nets). The repair on the global route therefore stops at
+-0.688 ns where extraction reads -2.820 ns. The worst paths are the SRAM read
+capture enables (``g_mem[3].u_sram.fn_read_p2`` to ``rdata[23]``), whose
+placement buffer trees of sg13g2_buf_1 and buf_2 drive 0.2 to 0.3 pF each
+with 1.3 to 1.6 ns slews, and host-access write data into the SRAM input
+registers. The next step is to time that repair with layer capacitances scaled
+to the extraction.
+
+The ring_clk tree crosses the middle macro row four times. Its H-tree puts
+branch points over H1 and H3, and detailed placement moves those buffers to
+the row's edges at y = 1,081 um and 1,394 um, so one branch runs
+2,202 -> 1,786 -> (1,767, 1,394) -> 1,747 -> 1,898 -> (1,963, 1,331) ->
+2,033 -> 2,269 um before its leaf. At the fast corner that branch reaches
+``cfg_sr[25]`` 1.63 ns after the neighbouring leaf reaches ``cfg_sr[26]``,
+which gives the func hold miss of -1.297 ns. The capture and shift hold misses
+(ring_rst_n into ``status_ring_q``, ``status_core_q`` to ``status_ring_q``)
+come from the same tree. The next step is a tree for the ring's registers that
+stays on one side of the row, or a region for them.

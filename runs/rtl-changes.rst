@@ -18,8 +18,11 @@ Change: the synchronizer now takes ``stream_q``, the core-clock register of
 ``port_enable`` that the read side already used (``rtl/ingress.sv``). The
 write side opens and closes one core cycle (8.51 ns) later than before, within
 the two smp_clk cycles of the synchronizer. The crossing entry in
-``signoff/cocoon.toml`` names ``stream_q`` as its source.
+``signoff/cocoon.toml`` names the register by its netlist name,
+``stream_on`` (the module output it drives), after signoff_11 found no
+crossing under ``stream_q``.
 
 Checked: ``make lint`` clean; ``make bench`` on the RTL passed all 8 runs
 (trigger latency 25 cycles, 0 dropped samples in the workload), run bench_9.
-The layout run route_9 and the sign-off signoff_9 start from this RTL.
+The layout runs route_9 to route_11 and the sign-off signoff_11 start from
+this RTL.

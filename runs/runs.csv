@@ -34,3 +34,9 @@ route_8,8a6feb8,detailed route,,,,,0,,"138 antenna nets after the first pass, 14
 eco_8,8a6feb8,ECO on route_8 (slow corner; extracted),-0.836,,0.021,,1 (40 iterations),,"-2.522 ns before; setup estimated on changed nets; every wire routed again from its guides; 6 antenna nets"
 signoff_8,8a6feb8,sign-off (partial),-2.515,-748.4,-1.845,102,0 (router check),,"func slow setup and hold; route_8 without the ECO; worst hold -2.296 ns in capture and shift; electrical 304 slew and 164 capacitance pins; 14 antenna nets; shift 43.8 mW, IR 0.134%; func IR 0.32%; drc, lvs, mutants not reported"
 eco_8,8a6feb8,sign-off of the ECO (slack to ir only),-3.007,-889.3,-0.010,,1 (router check),,"func slow setup and hold; worst hold -1.051 ns (capture fast, ring_cs); 155 slew and 97 capacitance pins; 6 antenna nets; func workload 87.5 mW, IR 0.315%"
+route_9,de2f5bd,global route (unfinished),-3.325,,,190 (30 rounds),,,"before repair, two corners; repair_design changed nothing; setup repair still running when the session ended; clk pad drove 0.78 pF across the middle rows"
+route_10,de2f5bd+,global route (two corners),-1.734,,,192 (30 rounds),,,"clock pads buffered at the core edge; -3.546 ns before repair; group gate 3 drove 0.63 pF (3.8 ns slew)"
+route_10,de2f5bd+,detailed route,-4.802,-950.7,-1.434,,0,,"extracted (mode_report): shift setup -3.312, capture hold -3.078 ns fast; 142 antenna nets, 15 after one round"
+route_11,532e212,global route (two corners),-0.688,,,186 (30 rounds),,,"buffers at the group gates and test muxes; tree on Metal5 to TopMetal2; -2.069 ns before repair"
+route_11,532e212,detailed route,-2.820,-494.8,-1.297,,0,,"extracted (mode_report): shift setup +0.500, capture hold -2.537, shift hold -1.488 ns fast; 139 antenna nets, 13 after one round"
+signoff_11,532e212,sign-off (partial),-2.820,-494.8,-1.752,186,2 (routing check),,"func slow setup and hold; capture removal -3.617 ns slow; 146 slew and 141 capacitance pins; 13 antenna nets; lvs passed; drc failed at the flush middle SRAM rows (M2.b, M4.b, NW.b1), TM2.bR, Pad.fR and fill density; shift 43.8 mW, IR 0.134%; BIST 98.8 mW, IR 0.353%; faults, goals, record not reported"

@@ -1,3 +1,67 @@
+Sign-off on route_11: signoff_11
+===============================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=4 RECORD=--record`` at commit 532e212,
+on the final database written from the route of run route_11
+(``runs/routing.rst``). The GDS with seal ring and fill took 9 minutes. The
+report below is what the run had printed when the session's time ran out,
+after 110 minutes: the drc deck extra0, faults, goals, levels and record had
+not reported, so ``runs/signoff.csv`` is not written.
+
+============  ==================================  ==================================
+Check         signoff_8 (route_8)                 signoff_11 (route_11)
+============  ==================================  ==================================
+slack         func setup -2.515 ns slow           func setup -2.820 ns slow (958
+                                                  endpoints)
+              func hold -1.845 / -1.333 ns        func hold -1.752 / -1.297 ns
+              (slow / fast)                       (slow / fast), ring ``cfg_sr``
+              capture removal -5.370 ns           capture removal -3.617 ns slow,
+                                                  capture hold -2.177 ns slow
+electrical    304 slew, 164 capacitance pins      146 slew, 141 capacitance pins
+clocks        capture and shift port skew up      capture port skew 3.45 ns, shift
+              to 3.20 ns on ring registers        2.40 ns; func 0.622 ns on one
+                                                  register; 4 clock pins at 306 ps
+antenna       14 nets                             13 nets
+crossings     1 item (sample-port enable)         1 entry named the register by its
+                                                  RTL name; passed with the netlist
+                                                  name (rerun with ``--only``)
+routing       0 violations                        2 TopMetal1 spacing faults
+drc           not reported                        failed (see below)
+lvs           not reported                        26 of 26 passed
+============  ==================================  ==================================
+
+Passed: lock, design, size, bench, structure, placement, equiv, coverage,
+parasitics, corners, grid, constrained, exceptions, sdc, macros, gatesim,
+lvs, rtl, mutants (28 of 30 and 19 of 20 caught), and the functional
+workload's power and IR. The shift workload gave 43.8 mW and 0.134% IR drop
+(1.61 mV), and the BIST workload, whose bench case now reloads the arrays
+after its shift burst, 98.8 mW and 0.353% (4.23 mV). Both passed. The own
+checks passed: floorplan, chains (35 items), hold buffers (1,009, 1.3% of the
+cell area), the chain flush with every SRAM enable low on the final netlist,
+the four-state X-check, and every BIST session on the final netlist (1,261 s).
+
+The crossings failure came from the configuration. Synthesis names the
+register ``stream_q`` after the module output that it drives
+(``u_core.u_ingress.stream_on``), so the entry matched nothing. With the
+netlist name, ``signoff run --only crossings`` passed 14 of 14 items.
+
+Timing is described with route_11 in ``runs/routing.rst``. The setup misses
+are on long nets that the global route's estimate puts at 0.6 to 0.7 of the
+extracted capacitance. The hold, removal and port-skew misses come from one
+ring_clk branch that crosses the middle macro row four times.
+
+This was the first run in which the DRC decks reported. Most faults sit at
+the middle SRAM rows, which route_8 stacked flush on each other so that no
+routing gap was left between them. The macros' own Metal2, Metal4 and NWell
+shapes then come closer than the rules allow across the seam, at
+y = 1,207.5 to 1,208.6 um (4,318 M2.b, 167 M4.b, 1,463 NW.b1). The rows need
+a gap that satisfies these rules, with a routing blockage over it, because a
+2 um gap gave the router trouble in route_7. The other faults are 53 TM2.bR
+between long TopMetal2 shapes 3.9 um apart, the recommended 7 um metal exit
+of the bond pads (Pad.fR, every pad), 64 fill-density windows below the
+minimum, and the TopMetal1 spacing fault of the routing check. The extra0
+deck was still running after 85 minutes.
+
 Sign-off on route_8: signoff_8
 =============================
 

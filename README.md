@@ -11,7 +11,7 @@ ring. The design is built flat as one level, `cocoon`.
 
 ![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed route of run route_8 (`runs/routing.rst`), with
+The picture is the detailed route of run route_11 (`runs/routing.rst`), with
 the template macros on the north and south core edges and the two engine bands
 between them. In the middle, H0/H2 stand on the west edge, COV/COEF on the
 east edge and H1/H3 halfway between, which leaves two passages between the
@@ -33,14 +33,14 @@ test.
 |---|---|---|
 | Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | `signoff run ... --only bench`, run signoff_fn_7, commit f71f885 |
 | No dropped sample in the sustained workload | 0 dropped (RTL) | run signoff_fn_7 |
-| Setup clean at the slow corner, 117.5 MHz | func -2.515 ns slow on long nets from host access to the template SRAMs; typical and fast met (open) | run signoff_8, route of run route_8 at commit 8a6feb8 (`runs/signoff.rst`) |
-| Hold clean at both corners, every mode | func hold -1.845 ns slow and -1.333 ns fast on ring_clk scan paths; capture removal -5.370 ns on ring_rst_n; shift hold -2.296 ns (open). The ECO on that route (run eco_8) reached func hold -0.010 ns slow, -0.651 ns fast, but lost setup (-3.007 ns) | runs signoff_8 and eco_8 |
-| No routing overflow or violation | 102 tracks of global-route overflow after 30 rounds; 0 detailed-route violations; 14 antenna nets after one antenna round (open) | run route_8, commit 8a6feb8, `runs/routing.rst` |
-| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | run route_8 (floorplan), `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.134% (1.61 mV) at 43.8 mW; functional workload: 0.32% (3.81 mV) on VDD and 0.27% on VSS (run signoff_8), and 0.315% at 87.5 mW on the ECO database (run eco_8); BIST workload: not known, the bist run fails on the final netlist (open) | run signoff_8 |
-| Hold buffers under 10% of cell area | 953 hold buffers, 1.2% of the standard-cell area on the final netlist | run signoff_8, `make check-hold-area` |
-| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus) on the stitched netlist | run route_8 (placement), `make check-chains`; `make sim-scan` on the final netlist of signoff_8 |
-| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20) | `signoff run --only lock,design,bench,coverage,mutants` at commit 8a6feb8 (2 threads) |
+| Setup clean at the slow corner, 117.5 MHz | func -2.820 ns slow (958 endpoints) on the SRAM read capture enables and host-access write data, long nets that the global-route repair underestimates; capture and shift met (open) | run signoff_11, route of run route_11 at commit 532e212 (`runs/signoff.rst`) |
+| Hold clean at both corners, every mode | func hold -1.752 ns slow and -1.297 ns fast on the ring's cfg_sr register, capture removal -3.617 ns slow on ring_rst_n and capture hold -2.177 ns slow, all on one ring_clk branch that crosses the middle macro row four times (open) | run signoff_11 |
+| No routing overflow or violation | 186 tracks of global-route overflow after 30 rounds; 0 detailed-route violations by the router, 2 TopMetal1 spacing faults by sign-off; 13 antenna nets after one antenna round (open) | run route_11, commit 532e212, `runs/routing.rst`; run signoff_11 |
+| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | `make check-floorplan` in run signoff_11 |
+| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.134% (1.61 mV) at 43.8 mW; BIST workload: 0.353% (4.23 mV) at 98.8 mW; functional workload: passed (run signoff_11; 0.32% on VDD in run signoff_8) | run signoff_11 |
+| Hold buffers under 10% of cell area | 1,009 hold buffers, 1.3% of the standard-cell area on the final netlist | run signoff_11, `make check-hold-area` |
+| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus), with every SRAM enable low, on the final netlist | run signoff_11, `make check-chains` and `make sim-scan` |
+| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20); the survivors are the shift phase's scan_en input and two BIST compare and read-enable faults, which the pads cannot show | run signoff_11 |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | run signoff_fn_7 |
 | Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64); 67,240 cells in the synthesized netlist without synthesis buffers, within sign-off's 1.5 times the planned 64,000 | `make synth`; sign-off check size |
 
@@ -53,26 +53,26 @@ something.
 
 ## Status
 
-The sign-off of record is run signoff_8: the steps of `make signoff` at commit
-8a6feb8, on the route of run route_8 finished without the ECO stage
-(`FINISH_INPUT=5_1_route`). `runs/signoff.rst` lists every check that it
-reported. Passed: lock, design, size, structure, placement,
-bench, coverage, grid, equiv, parasitics, corners, constrained, exceptions,
-sdc, routing (0 violations), and the functional workload's power and IR (0.32%). Open: slack,
-electrical, clocks, antenna and crossings, each listed in `signoff/pending`.
-DRC, LVS, gatesim, rtl, mutants, faults, goals and
-record had not reported when the session ended, so `runs/signoff.csv` is not
-yet written. The shift workload's power and IR passed (43.8 mW, 0.134%). The
-BIST workload's bench run fails on the final netlist after its shift burst.
-The own checks passed: floorplan, hold area, chains, the chain flush and the
-four-state X-check on the final netlist, and every BIST session on the final
-netlist.
+The sign-off of record is run signoff_11: `make signoff` at commit 532e212,
+on the route of run route_11 (`runs/signoff.rst`). It had not ended when the
+session's time ran out, so one DRC deck, faults, goals and record did not
+report and `runs/signoff.csv` is not yet written. Passed: lock, design, size,
+structure, placement, bench, coverage, equiv, parasitics, corners, grid,
+constrained, exceptions, sdc, macros, gatesim, LVS, rtl, mutants, and the
+functional workload's power and IR. The shift and BIST workloads' power and
+IR passed (43.8 mW and 0.134%, 98.8 mW and 0.353%). Open, each in
+`signoff/pending`: slack, electrical, clocks, antenna, routing (2 spacing
+faults) and DRC. The DRC faults sit mostly in the seam of the flush middle
+SRAM rows, so the floorplan has to open a gap there. The crossings check
+failed on a register name in the configuration; with the netlist name it
+passes (`--only crossings`). The own checks passed: floorplan, hold area,
+chains, the chain flush with the SRAM enables watched, the four-state X-check
+and every BIST session on the final netlist.
 
-The ECO stage (`flow/eco.tcl`) now reads its extraction back as SPEF, and it
-routes every net again from its guides. On route_8 (run eco_8) it improved
-hold, slew and antennas, but lost 0.5 ns of setup on SRAM read paths and left
-one spacing fault. `make final` builds the ECO database, while the figures of
-record come from the route without it.
+The final database is written from the route. The ECO stage
+(`flow/eco.tcl`, `make eco`) routes every net again from its guides. On
+route_8 (run eco_8) it improved hold, slew and antennas but lost 0.5 ns of
+setup, so it stays a trial.
 
 ## Tools
 
@@ -98,9 +98,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit 8a6feb8, with an empty HOME,
-passed all six steps in 33.7 minutes on 3 threads, beside other runs: function
-1,263 s, flow through global placement 586 s, early sign-off 155 s.
+A run of `.ci/run` on a clean checkout of commit 532e212, with an empty HOME,
+passed all six steps in 21.6 minutes on 4 threads at low priority, beside two
+layout runs: function 789 s, flow through global placement 403 s, early
+sign-off 88 s.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
