@@ -144,6 +144,24 @@ set grt_repair 1
 if {[info exists ::env(GRT_REPAIR)]} {
   set grt_repair $::env(GRT_REPAIR)
 }
+
+# Time the repair at the extracted capacitance
+# Against the SPEF of route_11's detailed route, the global route's estimate gave nets over
+# 50 fF only 0.6 to 0.7 of their capacitance, so this repair stopped at -0.688 ns where
+# extraction read -2.820 ns. The repair scales the platform's layer capacitances by 1.5; on
+# route_12 extraction then read -1.828 ns. Metal1 keeps its token value.
+proc scale_layer_capacitance {} {
+  global platform
+  set file [open $platform/setRC.tcl r]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]
+        && $capacitance > 1e-6} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.5}]
+    }
+  }
+  close $file
+}
+scale_layer_capacitance
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "before repair"
@@ -166,6 +184,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 sta::clear_sta
 set ::clock_arrival::referenced {}
 constrain_design
+scale_layer_capacitance
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 grt_report "after repair_timing"

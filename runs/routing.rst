@@ -294,3 +294,33 @@ which gives the func hold miss of -1.297 ns. The capture and shift hold misses
 (ring_rst_n into ``status_ring_q``, ``status_core_q`` to ``status_ring_q``)
 come from the same tree. The next step is a tree for the ring's registers that
 stays on one side of the row, or a region for them.
+
+Repair at the extracted capacitance: route_12
+---------------------------------------------
+
+Run route_12 repeats route_11 from its hold database with one change in the
+global-route stage: the repair is timed with the platform's layer
+capacitances of Metal2 to Metal5 scaled by 1.5, the ratio that extraction
+gave the long nets of route_11. The repair then started from -5.269 ns,
+inserted 379 buffers and upsized 840 cells, and stopped at -2.964 ns on the
+scaled estimate. The global route (186 tracks of overflow), the detailed route
+(0 violations) and the antenna round (133 nets to 6) ran as before, at 6 and
+8 threads beside sign-off run signoff_11.
+
+============================  ==============  ==============
+Figure (extracted)            route_11        route_12
+============================  ==============  ==============
+Func setup, slow              -2.820 ns       -1.828 ns
+Func setup TNS, slow          -494.8 ns       -57.3 ns
+Shift setup, slow             +0.500 ns       -0.123 ns
+Capture setup, slow           +2.958 ns       +2.667 ns
+Func hold, fast               -1.297 ns       -1.368 ns
+Capture hold, fast            -2.537 ns       -2.614 ns
+Shift hold, fast              -1.488 ns       -1.562 ns
+Antenna nets after the round  13              6
+============================  ==============  ==============
+
+The change is in ``flow/global_route.tcl``, so ``make`` now builds route_12.
+It has not been through sign-off. The hold misses are those of the ring_clk
+tree and did not move, and the middle-row DRC faults of signoff_11 stand on
+this route too, since the floorplan is the same.

@@ -40,3 +40,4 @@ route_10,de2f5bd+,detailed route,-4.802,-950.7,-1.434,,0,,"extracted (mode_repor
 route_11,532e212,global route (two corners),-0.688,,,186 (30 rounds),,,"buffers at the group gates and test muxes; tree on Metal5 to TopMetal2; -2.069 ns before repair"
 route_11,532e212,detailed route,-2.820,-494.8,-1.297,,0,,"extracted (mode_report): shift setup +0.500, capture hold -2.537, shift hold -1.488 ns fast; 139 antenna nets, 13 after one round"
 signoff_11,532e212,sign-off (partial),-2.820,-494.8,-1.752,186,2 (routing check),,"func slow setup and hold; capture removal -3.617 ns slow; 146 slew and 141 capacitance pins; 13 antenna nets; lvs passed; drc failed at the flush middle SRAM rows (M2.b, M4.b, NW.b1), TM2.bR, Pad.fR and fill density; shift 43.8 mW, IR 0.134%; BIST 98.8 mW, IR 0.353%; faults, goals, record not reported"
+route_12,5c9b861+,detailed route (trial),-1.828,-57.3,-1.368,186 (30 rounds),0,,"global-route repair at 1.5 times the layer capacitance (379 buffers, 840 upsized); extracted (mode_report): shift setup -0.123, capture hold -2.614 ns fast; 133 antenna nets, 6 after one round; not signed off"

@@ -69,6 +69,12 @@ passes (`--only crossings`). The own checks passed: floorplan, hold area,
 chains, the chain flush with the SRAM enables watched, the four-state X-check
 and every BIST session on the final netlist.
 
+Since then the global-route repair is timed at 1.5 times the layer
+capacitance, which extraction showed it was missing on long nets. Run
+route_12 of that flow reached func setup -1.828 ns slow (extracted), against
+-2.820 ns on route_11, but it has not been signed off, so the figures above
+stay those of route_11.
+
 The final database is written from the route. The ECO stage
 (`flow/eco.tcl`, `make eco`) routes every net again from its guides. On
 route_8 (run eco_8) it improved hold, slew and antennas but lost 0.5 ns of
