@@ -1,4 +1,4 @@
-# Detailed route, then one round of antenna repair
+# Detailed route, then up to three rounds of antenna repair
 
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 5_1_global_route
@@ -32,10 +32,14 @@ write_db $build/5_1_route.odb
 set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
 puts "flow: $violations routing violations, $antennas antenna nets after the first detailed route"
 
-# Repair antennas left by the detailed route once, on room freed from the fill
+# Repair antennas left by the detailed route, on room freed from the fill
+# One round left 13 antenna nets on route_11 and 6 on route_12, on long nets that the
+# repair's own route had moved. Rounds repeat while nets remain and their count falls, at
+# most three times; each round routes again from the guides for 6 to 12 minutes.
 set repaired 0
-if {$antennas > 0} {
-  puts "flow: $antennas nets break the antenna rules after detailed routing, repairing once"
+while {$antennas > 0 && $repaired < 3} {
+  incr repaired
+  puts "flow: $antennas nets break the antenna rules after detailed routing, repair round $repaired"
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   filler_placement $fill_masters
@@ -45,9 +49,13 @@ if {$antennas > 0} {
   detailed_route -output_drc $reports/5_1_route.drc.rpt -drc_report_iter_step 10 -verbose 1 \
     -droute_end_iter $end_iter
   set violations [drt::detailed_route_num_drvs]
+  set before $antennas
   set antennas [check_antennas -report_file $reports/5_1_route.antenna.rpt]
   write_db $build/5_1_route.odb
-  set repaired 1
+  if {$antennas >= $before} {
+    puts "flow: antenna repair round $repaired left $antennas nets, no fewer; stopping"
+    break
+  }
 }
 
 # Overflow, violations and antennas

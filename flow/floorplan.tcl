@@ -226,9 +226,15 @@ set middle [row_below [expr {($north_bottom + $south_top) / 2.0}]]
 # Place the rows. A packed row runs from the west edge with a halo between macros. A spread
 # row has its first macro on the west edge, its last on the east edge and its middle one
 # halfway between them; the north middle row takes the x of the row below, and its macros
-# sit on the ones below with their pins on a track. For H0 on H2 that is flush (the pin
-# edges lie 565 tracks apart); COEF stands 0.1 um above COV. The first route left its only
-# violations in the 2 um gap that row boundaries had put between the middle rows.
+# stand a seam gap above the ones below, raised to put their pins on a track.
+# Flush middle rows (route_8 to route_12) broke the kit's rules where the macros' own edge
+# shapes meet: sign-off run signoff_11 found 4,318 M2.b, 167 M4.b and 1,463 NW.b1 faults
+# along the seam. The macros' Metal2 and Metal4 shapes reach 0.025 um from their back
+# edges and their n-wells need 1.8 um (NW.b1), so the rows stand 3 um apart. The first
+# route left its only violations in the 2 um gap that row boundaries had put between the
+# middle rows, where the router ran wires between the macros' edge shapes, so the gap gets
+# a routing obstruction on Metal1 to Metal4 below.
+set seam_gap 3.0
 set column_x {}
 set below {}
 foreach {memories orientation facing where fill} $macro_rows {
@@ -258,7 +264,7 @@ foreach {memories orientation facing where fill} $macro_rows {
       south  { set y $core_bottom }
       middle {
         if {[llength $below] > 0} {
-          set y [lindex $below $count]
+          set y [expr {[lindex $below $count] + $seam_gap}]
         } else {
           set y [row_below [expr {$middle - $height}]]
         }
@@ -321,6 +327,25 @@ foreach memory [dict keys $macros] {
     create_blockage -region [list $left $top $right [expr {min($core_top, $top + $halo)}]]
   }
 }
+
+# Routing obstructions over the seams between the middle rows
+# Each covers the gap between a north middle macro and the one below it, across both
+# macros' width, on the layers where the macros draw shapes up to their edges.
+set seams 0
+foreach {north south} {H0 H2 H1 H3 COEF COV} {
+  set upper [[dict get $macros $north] getBBox]
+  set lower [[dict get $macros $south] getBBox]
+  if {[$upper yMin] - [$lower yMax] < round($seam_gap * 1000)} {
+    utl::error FLW 7 "$north stands less than $seam_gap um above $south"
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [expr {min([$upper xMin], [$lower xMin])}] [$lower yMax] \
+      [expr {max([$upper xMax], [$lower xMax])}] [$upper yMin]
+  }
+  incr seams
+}
+puts "flow: $seams seams between the middle rows, [format %.2f $seam_gap] um or more, obstructed on Metal1 to Metal4"
 
 # Cut the rows under the macros, in the gaps between them and in front of the pin edges
 # Rails left in a 20 um gap would reach no TopMetal1 strap. In front of the pins, the first

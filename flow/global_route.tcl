@@ -190,6 +190,87 @@ estimate_parasitics -global_routing
 grt_report "after repair_timing"
 }
 
+# Hold on the global route's parasitics, in the flow constraints
+# Tree nets that cross the middle macro rows are routed around them, which no placement
+# estimate sees. On route_11 the ring_clk registers stood within 0.19 ns of each other at
+# placement estimates and 0.98 to 2.54 ns at the fast corner once extracted: the two-pin
+# tree net clknet_1_0_1_u_core.clk_ring, 313 um between its pins, carried 0.066 pF at the
+# estimate and 0.548 pF routed, through Metal4 to TopMetal1 jogs as far as 1.1 mm away. A
+# global route of route_11's hold database read 1.80 to 3.12 ns on the same registers at the
+# slow corner, so the route's guides carry the detours and hold is judged on them here. The
+# platform's nominal layer capacitance serves (the wires then read faster than extracted,
+# the side that hold is safe on), with a margin of 0.1 ns. As in the tree stage, the clk to
+# clk_div2 crossings and the event port stay out of this two-corner session: stage 4_2_hold
+# repairs the first with the fast corner alone, and the event port has its delay cells.
+# GRT_HOLD=0 leaves this repair out.
+set grt_hold 1
+if {[info exists ::env(GRT_HOLD)]} {
+  set grt_hold $::env(GRT_HOLD)
+}
+set constraints [file dirname $::env(FLOW_SDC)]
+if {$grt_hold} {
+  global_route -start_incremental
+  set summary [open $reports/5_1_global_route.hold.rpt w]
+  # The flow constraints alone: in this two-corner session the test modes' generated
+  # clocks mix the corners' latencies. On route_14's hold database, at placement estimates,
+  # this session read shift hold at -0.460 ns and capture at -0.971 ns fast where the
+  # fast-corner session of stage 4_2_hold had read +0.042 and +0.043 ns.
+  foreach mode {flow} {
+    sta::clear_sta
+    set ::clock_arrival::referenced {}
+    read_sdc $constraints/$mode.sdc
+    source $platform/setRC.tcl
+    set_propagated_clock [all_clocks]
+    # Inline: OpenSTA's set_false_path reads its caller's frame and cannot run in a procedure
+    if {[llength [get_clocks -quiet clk_div2]] && [llength [get_clocks -quiet clk]]} {
+      set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_div2]
+      set_false_path -hold -from [get_clocks clk_div2] -to [get_clocks clk]
+    }
+    set_false_path -hold -to [get_ports {evt_data[*] evt_valid trig[*]}]
+    estimate_parasitics -global_routing
+    set before_fast [sta::worst_slack -corner fast -min]
+    set before_slow [sta::worst_slack -corner slow -min]
+    if {min($before_fast, $before_slow) < 0.1} {
+      repair_timing -hold -hold_margin 0.1
+    }
+    set after_fast [sta::worst_slack -corner fast -min]
+    set after_slow [sta::worst_slack -corner slow -min]
+    puts [format "flow: %s hold on the global route %.3f ns fast, %.3f ns slow before repair, %.3f and %.3f after" \
+      $mode $before_fast $before_slow $after_fast $after_slow]
+    puts $summary [format "hold_%s_before %.3f fast %.3f slow" $mode $before_fast $before_slow]
+    puts $summary [format "hold_%s_after %.3f fast %.3f slow" $mode $after_fast $after_slow]
+    report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack -digits 3 \
+      > $reports/5_1_global_route.$mode.hold.rpt
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_global_route.hold_repair.rpt
+  set hold_count 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_count
+    }
+  }
+  puts $summary "hold_buffers $hold_count"
+  close $summary
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  constrain_design
+  scale_layer_capacitance
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  grt_report "after hold repair"
+}
+
+# Spread of the register clock arrivals on the global route, the figure that the placement
+# estimate missed on route_11 (latest arrival over the corners loaded)
+foreach clock {clk ring_clk} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+  if {[llength $arrivals]} {
+    puts [format "flow: %s register clock arrivals %.3f to %.3f ns on the global route (%d pins)" $clock \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  }
+}
+
 # Antenna repair on the global route, with 30% margin on the ratios
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
