@@ -1,8 +1,17 @@
 # Timing ECO on the routed database
 
-# With both corners loaded the divided and forwarded clocks mix their latencies, so setup is
-# repaired with the slow corner alone, as sign-off times it
-set flow_corners slow
+# With both corners loaded the divided and forwarded clocks mix their latencies, so each
+# ECO loads one corner, as sign-off times them. ECO_CORNER=slow (the default) repairs slew,
+# capacitance, setup and hold at the slow corner in func and capture; ECO_CORNER=fast
+# repairs hold alone at the fast corner in func, capture and shift.
+set eco_corner slow
+if {[info exists ::env(ECO_CORNER)]} {
+  set eco_corner $::env(ECO_CORNER)
+}
+if {$eco_corner ni {slow fast}} {
+  error "ECO_CORNER must be slow or fast, not $eco_corner"
+}
+set flow_corners $eco_corner
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 5_1_route
 set_propagated_clock [all_clocks]
@@ -18,11 +27,12 @@ set constraints [file dirname $::env(FLOW_SDC)]
 # capacitance times 1.12, and so does this stage.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  global platform build
+  global platform build eco_corner
+  set factor [expr {$eco_corner eq "slow" ? 1.12 : 0.88}]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $build/5_2_eco.slow.spef
-  read_spef $build/5_2_eco.slow.spef
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $build/5_2_eco.$eco_corner.spef
+  read_spef $build/5_2_eco.$eco_corner.spef
 }
 
 # Constraints of one mode, with parasitics extracted from the routed wires
@@ -58,26 +68,46 @@ global_route -start_incremental -allow_congestion
 # Each mode's extraction takes minutes at this size, so each mode is entered once; shift,
 # with 40 ns shift clocks and 1.3 ns of setup slack at the tree, is left to sign-off.
 set summary [open $reports/5_2_eco.summary.rpt w]
-foreach mode {func capture} {
-  set slack [enter_mode $mode]
-  set hold [sta::worst_slack -min]
-  puts $summary [format "setup_wns_slow_%s_before %.3f" $mode $slack]
-  puts $summary [format "hold_wns_slow_%s_before %.3f" $mode $hold]
-  puts [format "flow: %s setup %.3f ns, hold %.3f ns slow before the ECO" $mode $slack $hold]
-  if {$mode eq "func"} {
-    # Slew and capacitance on the extracted wires, with test_mode freed as in repair.tcl
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports test_mode]
+if {$eco_corner eq "slow"} {
+  foreach mode {func capture} {
+    set slack [enter_mode $mode]
+    set hold [sta::worst_slack -min]
+    puts $summary [format "setup_wns_slow_%s_before %.3f" $mode $slack]
+    puts $summary [format "hold_wns_slow_%s_before %.3f" $mode $hold]
+    puts [format "flow: %s setup %.3f ns, hold %.3f ns slow before the ECO" $mode $slack $hold]
+    if {$mode eq "func"} {
+      # Slew and capacitance on the extracted wires, with test_mode freed as in repair.tcl
+      unset_case_analysis [get_ports test_mode]
+      repair_design -slew_margin 10 -cap_margin 10
+      set_case_analysis 0 [get_ports test_mode]
+    }
+    if {[sta::worst_slack -max] < 0.05} {
+      repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+    }
+    if {[sta::worst_slack -min] < 0.02} {
+      repair_timing -hold -hold_margin 0.02
+    }
+    puts [format "flow: %s setup %.3f ns, hold %.3f ns slow after the repair (estimates for changed nets)" \
+      $mode [sta::worst_slack -max] [sta::worst_slack -min]]
   }
-  if {[sta::worst_slack -max] < 0.05} {
-    repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+} else {
+  # Hold at the fast corner in every mode
+  # On route_14, extracted, the fast corner read func hold at -0.195 ns, capture at -1.326 ns
+  # (ring_rst_n into the ring's reset pins, against a ring_clk latency of 2.1 ns where the
+  # placement estimate had about 1.3 ns) and shift at -0.799 ns (status_core_q into
+  # status_ring_q). Setup is not judged in this session; flow/mode_report.tcl and sign-off
+  # read it at the slow corner afterwards.
+  foreach mode {func capture shift} {
+    enter_mode $mode
+    set hold [sta::worst_slack -min]
+    puts $summary [format "hold_wns_fast_%s_before %.3f" $mode $hold]
+    if {$hold < 0.05} {
+      repair_timing -hold -hold_margin 0.05
+    }
+    puts $summary [format "hold_wns_fast_%s_after %.3f" $mode [sta::worst_slack -min]]
+    puts [format "flow: %s hold %.3f ns fast before the ECO, %.3f ns after (estimates for changed nets)" \
+      $mode $hold [sta::worst_slack -min]]
   }
-  if {[sta::worst_slack -min] < 0.02} {
-    repair_timing -hold -hold_margin 0.02
-  }
-  puts [format "flow: %s setup %.3f ns, hold %.3f ns slow after the repair (estimates for changed nets)" \
-    $mode [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 # Legalize, and rip up the wires of every cell that was added, resized or moved

@@ -324,3 +324,118 @@ The change is in ``flow/global_route.tcl``, so ``make`` now builds route_12.
 It has not been through sign-off. The hold misses are those of the ring_clk
 tree and did not move, and the middle-row DRC faults of signoff_11 stand on
 this route too, since the floorplan is the same.
+
+Seam gap, narrow straps and hold on the global route: route_14
+----------------------------------------------------------------
+
+Run route_14 (commit fc6f381, ``make gds THREADS=12`` in a fresh build from
+the synthesis of route_11) changes the floorplan, the grid and the routing
+stages, each for a cause found on route_11:
+
+- The north middle macros stand 3 um above the south ones (3.36 um for H0 on
+  H2 and H1 on H3, 3.04 um for COEF on COV after the track snap), with
+  routing obstructions on Metal1 to Metal4 over each seam. The flush rows had
+  given 4,318 M2.b, 167 M4.b and 1,463 NW.b1 faults in signoff_11.
+- TopMetal2 straps of 4.8 um, under the 5 um at which the kit's TM2.bR asks
+  5 um of space (53 faults in signoff_11 between the 10 um straps and signal
+  wires on the next track).
+- TopMetal1 straps of 4 um. A global route of route_11's hold database at the
+  slow corner showed why its ring_clk tree fell apart once routed: the
+  two-pin tree net ``clknet_1_0_1_u_core.clk_ring``, 313 um between its pins
+  across H1/H3, got 3,823 um of guides, climbing north to y = 1,613 um and
+  coming back down over COV/COEF, because the only vertical layer that the
+  tree may use over the macros, TopMetal1, was full there. Extracted, that
+  net carried 0.548 pF where the placement estimate had 0.066 pF, and the
+  ring_clk registers arrived 0.98 to 2.54 ns at the fast corner against 1.11
+  to 1.31 ns estimated. With 10 um straps a strap took about 5.8 of each
+  50 um's 22 TopMetal1 tracks. Narrower straps also shrink the via stacks
+  from the rails, so Metal2 and Metal4 gain as well.
+- Hold repair on the global route's parasitics, in the flow constraints at
+  both corners with a margin of 0.1 ns (the test modes stay with the
+  fast-corner stage 4_2_hold: in this two-corner session their generated
+  clocks mix the corners' latencies).
+- Up to three antenna rounds after the detailed route while the count falls.
+
+Global-route resources before and after (``GRT-0053``, original tracks):
+
+==============  ==============  ==============
+Layer           route_11        route_14
+==============  ==============  ==============
+Metal2          741,097         967,186
+Metal4          757,804         983,248
+TopMetal1       183,040         273,258
+TopMetal2       109,093         145,459
+==============  ==============  ==============
+
+=====================================  ==============  ==============
+Figure                                 route_11        route_14
+=====================================  ==============  ==============
+Global-route overflow                  186             0
+Global-route wirelength                10,047,038 um   8,926,380 um
+GR setup before repair (scaled C)      -5.592 ns [#]_  -3.656 ns
+after ``repair_design``                -3.519 ns       -2.634 ns
+after setup repair                     \-              -1.013 ns
+GR hold, flow constraints              \-              -0.174 / -0.151 ns
+                                                       fast / slow, to
+                                                       +0.040 / +0.143
+Hold buffers                           1,009           957
+Detailed-route violations              0               0
+Antenna nets, first route              139             87
+after the antenna rounds               13 (one round)  0 (three rounds:
+                                                       9, 1, 0)
+Func setup, slow, extracted            -2.820 ns       -1.243 ns
+Func setup TNS, slow                   -494.8 ns       -64.9 ns
+Capture setup, slow                    +2.958 ns       +2.325 ns
+Shift setup, slow                      +0.500 ns       +1.276 ns
+Func hold, fast                        -1.297 ns       -0.195 ns
+Capture hold, fast                     -2.537 ns       -1.326 ns
+Shift hold, fast                       -1.488 ns       -0.799 ns
+=====================================  ==============  ==============
+
+.. [#] On the route_11 hold database with route_12's flow (the repair at 1.5
+   times the layer capacitance), run route_13, whose global-route stage was
+   stopped during its setup repair once the grid change was found. Its first
+   global route left 161 tracks of overflow.
+
+Extracted figures come from ``flow/mode_report.tcl`` on ``5_1_route`` (one
+corner a session, sign-off's scaling). The global route of route_14 took 16
+minutes, the detailed route with its three antenna rounds 37 minutes, at 12
+threads. The ring_clk registers' arrivals on the global route spread over
+0.82 ns (1.805 to 2.621 ns, latest over both corners), against 1.32 ns on
+route_11's hold database.
+
+What the extraction still shows: in capture and shift, ``ring_rst_n`` into
+the ring's reset pins (removal) and ``status_core_q`` into
+``status_ring_q`` miss hold by up to 1.3 ns. The ring_clk registers stand
+about 2.1 ns behind the clock edge at the fast corner, where the placement
+estimate of stage 4_2_hold put them near 1.3 ns, so the delay that stage
+gave these paths falls short. The remaining func hold misses are scan inputs
+into the first flops of their chains.
+
+Fast-corner hold ECO on route_14: eco_14 (trial)
+------------------------------------------------
+
+``flow/eco.tcl`` now takes ``ECO_CORNER``: ``slow`` (the default) is the
+slow-corner repair of eco_8, ``fast`` repairs hold alone at the fast corner
+in func, capture and shift on extracted parasitics. Run eco_14 ran it on
+route_14's routed database (6 threads, beside sign-off run signoff_14):
+
+======================  ==============  ==============
+Fast hold (extracted)   route_14        eco_14
+======================  ==============  ==============
+func                    -0.195 ns       -0.033 ns
+capture                 -1.326 ns       -0.002 ns
+shift                   -0.799 ns       +0.035 ns
+======================  ==============  ==============
+
+The repair touched 1,764 nets; as in eco_8 every signal net was routed again
+from its guides, with 0 violations and one antenna round (52 nets to 3). At
+the slow corner func setup read -1.156 ns (TNS -55.0 ns) and shift setup
++1.193 ns, but capture setup fell from +2.325 to -0.866 ns (TNS -22.9 ns):
+the delay cells put on the capture hold paths at the fast corner are seen
+at the slow corner against 40 ns less the tester's 16 ns input budget. The
+ECO therefore stays a trial and out of the chain. The figures come from
+``flow/mode_report.tcl`` on ``5_2_eco``, not from sign-off. Next: repair
+hold with both corners' views of the same paths (slow setup judged in the
+same pass), or move the ring's capture clock earlier so that the delay is
+not needed.

@@ -41,3 +41,8 @@ route_11,532e212,global route (two corners),-0.688,,,186 (30 rounds),,,"buffers 
 route_11,532e212,detailed route,-2.820,-494.8,-1.297,,0,,"extracted (mode_report): shift setup +0.500, capture hold -2.537, shift hold -1.488 ns fast; 139 antenna nets, 13 after one round"
 signoff_11,532e212,sign-off (partial),-2.820,-494.8,-1.752,186,2 (routing check),,"func slow setup and hold; capture removal -3.617 ns slow; 146 slew and 141 capacitance pins; 13 antenna nets; lvs passed; drc failed at the flush middle SRAM rows (M2.b, M4.b, NW.b1), TM2.bR, Pad.fR and fill density; shift 43.8 mW, IR 0.134%; BIST 98.8 mW, IR 0.353%; faults, goals, record not reported"
 route_12,5c9b861+,detailed route (trial),-1.828,-57.3,-1.368,186 (30 rounds),0,,"global-route repair at 1.5 times the layer capacitance (379 buffers, 840 upsized); extracted (mode_report): shift setup -0.123, capture hold -2.614 ns fast; 133 antenna nets, 6 after one round; not signed off"
+route_13,539eed8+,global route (two corners; stopped),,,,161 (30 rounds),,,"route_11 hold database with the repair at 1.5 times the layer capacitance; -5.592 ns before repair, -3.519 ns after repair_design; stopped for the grid change"
+route_14,fc6f381,global route (two corners),-1.013,,0.040,0 (30 rounds),,,"middle rows 3 um apart; TopMetal1 straps 4 um, TopMetal2 4.8 um; -3.656 ns before repair; hold repaired on the global route (flow constraints, -0.174 to +0.040 ns fast); 957 hold buffers"
+route_14,fc6f381,detailed route,-1.243,-64.9,-0.195,0,0,,"extracted (mode_report): capture setup +2.325, shift setup +1.276 ns slow; capture hold -1.326, shift hold -0.799 ns fast; 87 antenna nets, 9, 1, 0 after three rounds"
+signoff_14,fc6f381,sign-off (run of record),-1.243,-64.8,-1.998,0,57 (drc check; fill density),,"func hold -0.195 ns fast; capture removal -1.998 ns slow (ring_rst_n); capture and shift hold -1.210 ns slow; 24 slew and 56 capacitance pins; port skew 1.617 ns; drc fill density only (56 windows and M2.j); lvs, antenna, routing passed; func 85.9 mW IR 0.471%; shift 42.6 mW 0.196%; BIST 95.9 mW 0.516%; runs/signoff.csv written"
+eco_14,fc6f381+,fast-corner hold ECO (trial),-1.156,-55.0,-0.033,,0,,"extracted (mode_report): capture hold -0.002, shift hold +0.035 ns fast; capture setup -0.866 ns slow; 1,764 nets repaired, all nets routed again; 3 antenna nets after one round"

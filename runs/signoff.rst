@@ -1,3 +1,75 @@
+Sign-off on route_14: signoff_14
+===============================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=4 RECORD=--record`` at commit fc6f381,
+on the final database written from the route of run route_14
+(``runs/routing.rst``), with the kit's extra DRC decks left out as at a
+release (``decks.extra_rules = false``). The run ended after 58 minutes
+for the main configuration and wrote ``runs/signoff.csv`` (21 figures). It is
+the first run of record to finish.
+
+============  ==================================  ==================================
+Check         signoff_11 (route_11)               signoff_14 (route_14)
+============  ==================================  ==================================
+slack         func setup -2.820 ns slow (958      func setup -1.243 ns slow (201
+              endpoints)                          endpoints, TNS -64.8 ns)
+              func hold -1.752 / -1.297 ns        func hold +0.088 / -0.195 ns
+              (slow / fast), ring ``cfg_sr``      (slow / fast), scan inputs into
+                                                  their chains' first flops
+              capture removal -3.617 ns slow,     capture removal -1.998 ns slow
+              capture hold -2.177 ns slow         (``ring_rst_n``), capture and
+                                                  shift hold -1.210 ns slow
+                                                  (``status_core_q`` into
+                                                  ``status_ring_q``)
+electrical    146 slew, 141 capacitance pins      24 slew, 56 capacitance pins
+clocks        capture port skew 3.45 ns, shift    capture port skew 1.617 ns, shift
+              2.40 ns; func 0.622 ns on one       1.265 ns; func passed; clock slew
+              register; 4 clock pins at 306 ps    200 ps at 2 pins (typical)
+antenna       13 nets                             passed
+routing       2 TopMetal1 spacing faults          passed
+drc           M2.b 4,318, M4.b 167, NW.b1 1,463,  fill density only: 56 windows
+              TM2.bR 53, TM1.b 1, density 64      (M1 to M5) and M2.j; no spacing
+                                                  fault
+lvs           26 of 26 passed                     26 of 26 passed
+record        not reached                         wrote runs/signoff.csv
+============  ==================================  ==================================
+
+Passed: lock, design, size, bench, structure, placement, antenna, crossings,
+grid, equiv, coverage, parasitics, corners, macros, constrained, exceptions,
+sdc, routing, lvs, rtl, power, gatesim, ir, mutants (93.3% and 95.0%
+caught; survivors 16, 27 and 107 as before), goals and faults. Not
+applicable: frozen, rebuilt, levels. The antenna, routing and record checks
+failed only on their pending rows, under which nothing failed any more; the
+rows are removed. The verdict was SIGNOFF FAIL for that reason; with the rows
+removed the open items are those of ``signoff/pending``.
+
+Figures of the run (``build/signoff/cocoon/report.json``):
+
+- Functional workload: 85.9 mW, IR drop 0.471% (5.65 mV), against 0.32% on
+  route_8 with the wider straps. Shift workload: 42.6 mW, 0.196% (2.35 mV).
+  BIST workload: 95.9 mW, 0.516% (6.19 mV). All within 1.6%.
+- Cells 86,037 placed, cell area 1,284,182 um2, utilisation 56.5% of the
+  core; wire length 7.23 m; 622,262 vias; 0 router violations.
+- Clock arrival at the slow corner: clk 2.93 ns, ring_clk 2.16 ns, smp_clk
+  2.90 ns; port skew 1.617 ns (capture); clock slew 200 ps.
+
+The own checks passed: floorplan, chains, hold buffers, the chain flush with
+every SRAM enable low, the four-state X-check and every BIST session on the
+final netlist (``build/signoff/logs/steps.txt``: every step exit 0 but
+signoff-main).
+
+DRC on route_14
+---------------
+
+With the middle rows 3 um apart and the TopMetal straps under 5 um, the main
+and well decks found no spacing fault. What remains is fill density: Metal2
+covers 15 to 24% of the 800 um windows over the engine bands and the middle
+rows (kit minimum 25%), Metal3 and Metal4 about the same, Metal5 and Metal1
+in a few windows, and Metal2's global density is 33.4% against 35%. The
+kit's ``filler.py`` fills the metal layers after ``scripts/fill_density.py``;
+the windows left below the ratio are the routed ones. The Pad.fR markers of
+the kit's bond pads are noted and not counted by sign-off.
+
 Sign-off on route_11: signoff_11
 ===============================
 

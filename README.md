@@ -11,11 +11,13 @@ ring. The design is built flat as one level, `cocoon`.
 
 ![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed route of run route_11 (`runs/routing.rst`), with
+The picture is the detailed route of run route_14 (`runs/routing.rst`), with
 the template macros on the north and south core edges and the two engine bands
 between them. In the middle, H0/H2 stand on the west edge, COV/COEF on the
 east edge and H1/H3 halfway between, which leaves two passages between the
-bands.
+bands; each north middle macro stands 3 um above the one below it. The
+picture shows cells and macros; the flow's picture draws no wires at chip
+scale.
 The chip is not signed off: `signoff/pending` lists what is open, and the
 section "Status" below says which figures come from which run and commit.
 
@@ -33,14 +35,14 @@ test.
 |---|---|---|
 | Trigger latency at most 48 core cycles, uncontended | 25 cycles (RTL) | `signoff run ... --only bench`, run signoff_fn_7, commit f71f885 |
 | No dropped sample in the sustained workload | 0 dropped (RTL) | run signoff_fn_7 |
-| Setup clean at the slow corner, 117.5 MHz | func -2.820 ns slow (958 endpoints) on the SRAM read capture enables and host-access write data, long nets that the global-route repair underestimates; capture and shift met (open) | run signoff_11, route of run route_11 at commit 532e212 (`runs/signoff.rst`) |
-| Hold clean at both corners, every mode | func hold -1.752 ns slow and -1.297 ns fast on the ring's cfg_sr register, capture removal -3.617 ns slow on ring_rst_n and capture hold -2.177 ns slow, all on one ring_clk branch that crosses the middle macro row four times (open) | run signoff_11 |
-| No routing overflow or violation | 186 tracks of global-route overflow after 30 rounds; 0 detailed-route violations by the router, 2 TopMetal1 spacing faults by sign-off; 13 antenna nets after one antenna round (open) | run route_11, commit 532e212, `runs/routing.rst`; run signoff_11 |
-| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | `make check-floorplan` in run signoff_11 |
-| Static IR at most 2% per rail at 1.25 times the power | shift workload: 0.134% (1.61 mV) at 43.8 mW; BIST workload: 0.353% (4.23 mV) at 98.8 mW; functional workload: passed (run signoff_11; 0.32% on VDD in run signoff_8) | run signoff_11 |
-| Hold buffers under 10% of cell area | 1,009 hold buffers, 1.3% of the standard-cell area on the final netlist | run signoff_11, `make check-hold-area` |
-| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus), with every SRAM enable low, on the final netlist | run signoff_11, `make check-chains` and `make sim-scan` |
-| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20); the survivors are the shift phase's scan_en input and two BIST compare and read-enable faults, which the pads cannot show | run signoff_11 |
+| Setup clean at the slow corner, 117.5 MHz | func -1.243 ns slow (201 endpoints, TNS -64.8 ns), from the T3 read data registers into the engines; capture and shift met (open) | run signoff_14, route of run route_14 at commit fc6f381 (`runs/signoff.rst`) |
+| Hold clean at both corners, every mode | func hold -0.195 ns fast (scan inputs into their chains' first flops); capture removal -1.998 ns slow on ring_rst_n and capture and shift hold -1.210 ns slow on status_core_q into status_ring_q, where the ring_clk registers stand later than the hold stage estimated (open); a fast-corner hold ECO (trial eco_14) closed hold to -0.033 ns but cost capture setup | run signoff_14; `runs/routing.rst` |
+| No routing overflow or violation | 0 tracks of global-route overflow; 0 detailed-route violations; 0 antenna nets after three antenna rounds; routing and antenna checks passed | run route_14, commit fc6f381; run signoff_14 |
+| Core utilization 52% | 52.1% at the floorplan, core 3.198 x 1.705 mm | `make check-floorplan` in run signoff_14 |
+| Static IR at most 2% per rail at 1.25 times the power | functional workload 0.471% (5.65 mV) at 85.9 mW; shift 0.196% (2.35 mV) at 42.6 mW; BIST 0.516% (6.19 mV) at 95.9 mW | run signoff_14 |
+| Hold buffers under 10% of cell area | 970 hold buffers, 1.3% of the standard-cell area on the final netlist | run signoff_14, `make check-hold-area` |
+| Eight scan chains balanced within 5% | 1,027 to 1,065 flops (3.6%); groups 3.5% apart; every chain flushes with the staggered clocks (Icarus), with every SRAM enable low, on the final netlist | run signoff_14, `make check-chains` and `make sim-scan` |
+| Bench catches 85% of mutants, 70% in control logic | 93.3% (28 of 30), 95% (19 of 20); the survivors are the shift phase's scan_en input and two BIST compare and read-enable faults, which the pads cannot show | run signoff_14 |
 | Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | run signoff_fn_7 |
 | Size about 32,000 cells | 58,785 logic cells, 8,342 flip-flops before scan (MATCH_LANES = 64); 67,240 cells in the synthesized netlist without synthesis buffers, within sign-off's 1.5 times the planned 64,000 | `make synth`; sign-off check size |
 
@@ -53,32 +55,36 @@ something.
 
 ## Status
 
-The sign-off of record is run signoff_11: `make signoff` at commit 532e212,
-on the route of run route_11 (`runs/signoff.rst`). It had not ended when the
-session's time ran out, so one DRC deck, faults, goals and record did not
-report and `runs/signoff.csv` is not yet written. Passed: lock, design, size,
-structure, placement, bench, coverage, equiv, parasitics, corners, grid,
-constrained, exceptions, sdc, macros, gatesim, LVS, rtl, mutants, and the
-functional workload's power and IR. The shift and BIST workloads' power and
-IR passed (43.8 mW and 0.134%, 98.8 mW and 0.353%). Open, each in
-`signoff/pending`: slack, electrical, clocks, antenna, routing (2 spacing
-faults) and DRC. The DRC faults sit mostly in the seam of the flush middle
-SRAM rows, so the floorplan has to open a gap there. The crossings check
-failed on a register name in the configuration; with the netlist name it
-passes (`--only crossings`). The own checks passed: floorplan, hold area,
-chains, the chain flush with the SRAM enables watched, the four-state X-check
-and every BIST session on the final netlist.
+The sign-off of record is run signoff_14: `make signoff THREADS=8
+SIGNOFF_JOBS=4 RECORD=--record` at commit fc6f381, on the route of run
+route_14 (`runs/signoff.rst`). It is the first run of record to finish, and it
+wrote `runs/signoff.csv`. Passed: lock, design, size, bench, structure,
+placement, antenna, crossings, grid, equiv, coverage, parasitics, corners,
+macros, constrained, exceptions, sdc, routing, LVS (26 of 26), rtl, power,
+gatesim, IR, mutants, goals and faults; levels, frozen and rebuilt have
+nothing to judge. The verdict was SIGNOFF FAIL only because the pending rows
+of antenna, routing and record no longer had a failure under them; they are
+removed. Open, each in `signoff/pending`: slack, electrical (24 slew and 56
+capacitance pins), clocks (capture port skew 1.617 ns, two clock pins at
+200 ps) and DRC, which now finds only fill density (56 windows of 800 um and
+Metal2's global density). The DRC run leaves out the kit's extra rule decks,
+as sign-off does at a release of this size. The shift and BIST workloads'
+power and IR passed, as did the own checks: floorplan, chains, hold area, the
+chain flush with the SRAM enables watched, the four-state X-check and every
+BIST session on the final netlist.
 
-Since then the global-route repair is timed at 1.5 times the layer
-capacitance, which extraction showed it was missing on long nets. Run
-route_12 of that flow reached func setup -1.828 ns slow (extracted), against
--2.820 ns on route_11, but it has not been signed off, so the figures above
-stay those of route_11.
+Against route_11, route_14 opened a 3 um gap between the middle SRAM rows,
+narrowed the TopMetal straps to 4 um (TopMetal1) and 4.8 um (TopMetal2), and
+repairs hold on the global route. The clock tree's nets had been routed
+around the middle rows because TopMetal1 was full over them; with the wider
+vertical capacity the global route has no overflow, and func setup went from
+-2.820 to -1.243 ns slow and func hold from -1.297 to -0.195 ns fast
+(`runs/routing.rst`).
 
-The final database is written from the route. The ECO stage
-(`flow/eco.tcl`, `make eco`) routes every net again from its guides. On
-route_8 (run eco_8) it improved hold, slew and antennas but lost 0.5 ns of
-setup, so it stays a trial.
+The ECO stage (`flow/eco.tcl`, `make eco`, `ECO_CORNER=fast` for hold
+alone) routes every net again from its guides and stays out of the chain:
+the fast-corner trial eco_14 closed hold in every mode to within 0.033 ns
+but left capture setup at -0.866 ns slow.
 
 ## Tools
 
@@ -93,7 +99,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 |---|---|
 | `make ci` | the test command: lint, the shift-phase proof, the bench with coverage and mutants under `signoff`, the flow through global placement, the early sign-off of the placed database and the SRAM input check |
 | `make bench` | all bench runs on the RTL with Verilator |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_2_hold` repairs hold with the fast corner alone, routing is `5_1_global_route` and `5_1_route`, and `6_final` is written from the route. `make eco` runs the scripted ECO on the routed database (slow-corner slew, capacitance, setup and hold on extracted wires) as a trial, and `make final FINISH_INPUT=5_2_eco` finishes from it |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_2_hold` repairs hold with the fast corner alone, routing is `5_1_global_route` and `5_1_route`, and `6_final` is written from the route. `make eco` runs the scripted ECO on the routed database (slow-corner slew, capacitance, setup and hold on extracted wires; with `ECO_CORNER=fast`, fast-corner hold in every mode) as a trial, and `make final FINISH_INPUT=5_2_eco` finishes from it |
 | `flow/mode_report.tcl` | one stage's timing in every mode with one corner loaded (`MODE_STAGE`, `MODE_CORNER`), as sign-off times it |
 | `make supply-sources` | the feed points of the drop analysis, for `[power] sources` in `signoff/cocoon.toml` |
 | `make signoff` | everything to GDS, then `signoff run signoff/cocoon.toml`, its shift and BIST power variants, and the own checks on the final netlist, side by side (`SIGNOFF_JOBS`), each with a log in `build/signoff/logs`; `RECORD=--record` renews `runs/signoff.csv` |
