@@ -34,7 +34,9 @@ final: $(FLOW_BUILD)/6_final.odb
 # GDS: the final DEF with the kit's layouts, then the seal ring and fill
 # The kit's filler.py fills only inside a seal ring, and its Activ and GatPoly step runs for
 # well over half an hour on this die. fill_density.py fills those layers, and Metal1, where no
-# instance stands; filler.py then fills the metal layers alone.
+# instance stands; fill_metal.py fills Metal1 to Metal5 at the fill rules' least distances
+# (in batch mode filler.py keeps 1.5 to 2 um, which left the routed bands under the density
+# minimum in run signoff_14); filler.py then fills TopMetal1 and TopMetal2 alone.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
@@ -47,7 +49,7 @@ GDS_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
 DIE_SIZE = $(shell awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {print ($$7 - $$3) / units, ($$8 - $$4) / units}' $(FLOW_BUILD)/6_final.def)
 
 gds: $(FLOW_BUILD)/6_final.gds
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py scripts/fill_density.py
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py scripts/fill_density.py scripts/fill_metal.py
 	@mkdir -p $(FLOW_BUILD)/logs
 	set -o pipefail; ( \
 	  time klayout -zz -r scripts/stream_gds.py -rd def_file=$(FLOW_BUILD)/6_final.def \
@@ -58,8 +60,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py scrip
 	    -rd input=$(FLOW_BUILD)/6_1_stream.gds -rd output=$(FLOW_BUILD)/6_2_seal.gds && \
 	  time klayout -zz -r scripts/fill_density.py -rd input=$(FLOW_BUILD)/6_2_seal.gds \
 	    -rd output=$(FLOW_BUILD)/6_3_fill.gds -rd top=cocoon && \
-	  time $(KIT_RUN)/filler.py -rd output_file=$(FLOW_BUILD)/6_4_metal_fill.gds -rd no_activ \
-	    $(FLOW_BUILD)/6_3_fill.gds \
+	  time klayout -zz -r scripts/fill_metal.py -rd input=$(FLOW_BUILD)/6_3_fill.gds \
+	    -rd output=$(FLOW_BUILD)/6_3_metal_fill.gds -rd top=cocoon && \
+	  time $(KIT_RUN)/filler.py -rd output_file=$(FLOW_BUILD)/6_4_metal_fill.gds -rd no_activ -rd no_metal \
+	    $(FLOW_BUILD)/6_3_metal_fill.gds \
 	) 2>&1 | tee $(FLOW_BUILD)/logs/6_gds.log
 	mv $(FLOW_BUILD)/6_4_metal_fill.gds $@
 

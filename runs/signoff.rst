@@ -67,7 +67,13 @@ covers 15 to 24% of the 800 um windows over the engine bands and the middle
 rows (kit minimum 25%), Metal3 and Metal4 about the same, Metal5 and Metal1
 in a few windows, and Metal2's global density is 33.4% against 35%. The
 kit's ``filler.py`` fills the metal layers after ``scripts/fill_density.py``;
-the windows left below the ratio are the routed ones. The Pad.fR markers of
+the windows left below the ratio are the routed ones. Run in batch mode, the
+kit's metal filler (``sg13g2_filler_Metal.lym``, read, not changed) keeps its
+dialog's default distances between 1 um squares, 1.5 um on Metal1 and Metal2
+and 2 um on Metal3 to Metal5, where the fill rules allow 0.42 um; between
+routed wires, where only the small squares fit, that fills at most about 16%
+of the free area. A fill of the project's own at the rule distances is the
+next step; it was not tried in this session. The Pad.fR markers of
 the kit's bond pads are noted and not counted by sign-off.
 
 Sign-off on route_11: signoff_11
