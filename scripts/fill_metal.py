@@ -1,6 +1,7 @@
 # Metal fill at the rule distances, after the kit's filler.py
 #
 # klayout -zz -r scripts/fill_metal.py -rd input=GDS -rd output=GDS -rd top=cocoon
+# (-rd check_only=1: only the width check at the end, on the input)
 #
 # In batch mode the kit's metal filler keeps its dialog's default distances between its 1 um
 # fill squares: 1.5 um on Metal1 and Metal2, 2 um on Metal3 to Metal5. Between routed wires only
@@ -52,8 +53,10 @@ kept.merge()
 area = inside - kept.sized(um(1.0))
 print(f"fill_metal: {area.area() * dbu * dbu / 1e6:.3f} mm2 to fill, outside macros and pads")
 
+# -rd check_only=1 runs the width check below on the input alone
+check_only = "check_only" in globals()
 total = 0
-for name, number in METALS.items():
+for name, number in ([] if check_only else METALS.items()):
     # Every shape of the layer outside the kept outlines, fill included
     shapes = pya.Region()
     for datatype in (0, 2, 22, 23, 24):
@@ -76,16 +79,29 @@ for name, number in METALS.items():
         cell.shapes(layout.layer(number, 22)).insert(square)
         pitch = um(size + SPACE)
         top_cell.fill_region(free, cell.cell_index(), pya.Box(0, 0, pitch, pitch), None)
-        placed = pya.Region()
-        count = 0
-        for instance in top_cell.each_inst():
-            if instance.cell_index == cell.cell_index():
-                placed.insert(square.transformed(instance.trans))
-                count += 1
+        # fill_region places arrays of the fill cell, so the squares are read back through a
+        # shape iterator; an instance's own transformation names only an array's first element
+        iterator = top_cell.begin_shapes_rec(layout.layer(number, 22))
+        iterator.unselect_all_cells()
+        iterator.select_cells(cell.name)
+        placed = pya.Region(iterator)
+        count = placed.count()
         free = (free - placed.sized(um(SPACE))).merged()
         added += count
         print(f"fill_metal: {name} {count} squares of {size:g} um, {time.time() - start:.0f} s")
     total += added
 
+# Every fill shape of Metal1 to Metal5 stays under the kit's 5 um maximum width (MxFil.a2)
+for name, number in METALS.items():
+    merged = pya.Region(top_cell.begin_shapes_rec(layout.layer(number, 22))).merged()
+    wide = [polygon.bbox() for polygon in merged.each()
+            if max(polygon.bbox().width(), polygon.bbox().height()) > um(5.0)]
+    if wide:
+        print(f"fill_metal: ERROR {len(wide)} {name} fill shapes wider than 5 um, first at {wide[0]}")
+        sys.exit(1)
+
+if check_only:
+    print("fill_metal: no fill shape wider than 5 um")
+    sys.exit(0)
 layout.write(output)
 print(f"fill_metal: {total} squares in all, {output} written, {time.time() - start:.0f} s")
