@@ -46,3 +46,5 @@ route_14,fc6f381,global route (two corners),-1.013,,0.040,0 (30 rounds),,,"middl
 route_14,fc6f381,detailed route,-1.243,-64.9,-0.195,0,0,,"extracted (mode_report): capture setup +2.325, shift setup +1.276 ns slow; capture hold -1.326, shift hold -0.799 ns fast; 87 antenna nets, 9, 1, 0 after three rounds"
 signoff_14,fc6f381,sign-off (run of record),-1.243,-64.8,-1.998,0,57 (drc check; fill density),,"func hold -0.195 ns fast; capture removal -1.998 ns slow (ring_rst_n); capture and shift hold -1.210 ns slow; 24 slew and 56 capacitance pins; port skew 1.617 ns; drc fill density only (56 windows and M2.j); lvs, antenna, routing passed; func 85.9 mW IR 0.471%; shift 42.6 mW 0.196%; BIST 95.9 mW 0.516%; runs/signoff.csv written"
 eco_14,fc6f381+,fast-corner hold ECO (trial),-1.156,-55.0,-0.033,,0,,"extracted (mode_report): capture hold -0.002, shift hold +0.035 ns fast; capture setup -0.866 ns slow; 1,764 nets repaired, all nets routed again; 3 antenna nets after one round"
+drc_15,62796f6,drc and lvs (--only),,,,,"209,802 (MxFil.a2)",,"own metal fill at 0.42 um; the 1 um pass overlapped the 2 um squares (fill arrays read back by their first element); lvs passed"
+drc_16,59bc2d0,drc and lvs (--only),,,,,1 (M2.j),,"own metal fill fixed; Metal2 global density 33.80% against 35%; every window and every other rule passed; lvs 26 of 26 passed"

@@ -72,9 +72,38 @@ kit's metal filler (``sg13g2_filler_Metal.lym``, read, not changed) keeps its
 dialog's default distances between 1 um squares, 1.5 um on Metal1 and Metal2
 and 2 um on Metal3 to Metal5, where the fill rules allow 0.42 um; between
 routed wires, where only the small squares fit, that fills at most about 16%
-of the free area. A fill of the project's own at the rule distances is the
-next step; it was not tried in this session. The Pad.fR markers of
-the kit's bond pads are noted and not counted by sign-off.
+of the free area. The Pad.fR markers of the kit's bond pads are noted and not
+counted by sign-off.
+
+Own metal fill: drc_15 and drc_16
+---------------------------------
+
+``scripts/fill_metal.py`` (commit 62796f6) fills Metal1 to Metal5 with 2 um
+and then 1 um squares 0.42 um from every shape of the layer, outside macros
+and pads, and ``filler.py`` then fills only TopMetal1 and TopMetal2. The
+kit's density deck, run by hand on route_14's GDS with that fill, found no
+density fault (global Metal2 36.9%, Metal3 51.8%, Metal4 56.7%, Metal5
+54.2%, against 35 to 60%; no 800 um window under 25% or over 75%).
+
+``signoff run signoff/cocoon.toml --only drc,lvs --out build/signoff/drc_15``
+on that GDS: LVS passed (26 of 26); the front-end and well decks found
+nothing; the back-end deck found MxFil.a2, fill wider than 5 um, 27,775 to
+52,808 times on each of Metal1 to Metal5. ``fill_region`` places arrays of
+the fill cell, and the script had read back only each array's first square,
+so its 1 um pass filled over the 2 um squares, which then merged. Commit
+59bc2d0 reads the squares back through a shape iterator and stops when a
+merged fill shape is wider than 5 um; that check failed on drc_15's GDS
+(27,115 Metal1 shapes) and is part of the script.
+
+``signoff run signoff/cocoon.toml --only drc,lvs --out build/signoff/drc_16``
+on the GDS of commit 59bc2d0 (2,481,617 fill squares): LVS passed (26 of
+26); the front-end, well and back-end decks found nothing but the Pad.fR
+markers that sign-off does not count; the density deck found one fault,
+M2.j, Metal2's global density at 33.80% against 35%. Every 800 um window
+passed, and the global densities read Metal1 45.4%, Metal3 48.9%, Metal4
+53.0%, within 35 to 60%. The run took 30 minutes. The hand run of the
+density deck above read Metal2 at 36.9% on a GDS whose fill was not the
+one that make builds, so it does not stand for the fixed fill.
 
 Sign-off on route_11: signoff_11
 ===============================

@@ -66,9 +66,12 @@ nothing to judge. The verdict was SIGNOFF FAIL only because the pending rows
 of antenna, routing and record no longer had a failure under them; they are
 removed. Open, each in `signoff/pending`: slack, electrical (24 slew and 56
 capacitance pins), clocks (capture port skew 1.617 ns, two clock pins at
-200 ps) and DRC, which now finds only fill density (56 windows of 800 um and
-Metal2's global density). The DRC run leaves out the kit's extra rule decks,
-as sign-off does at a release of this size. The shift and BIST workloads'
+200 ps) and DRC, which in signoff_14 found only fill density (56 windows of
+800 um and Metal2's global density). The DRC run leaves out the kit's extra
+rule decks, as sign-off does at a release of this size. Since then the GDS
+gets a metal fill of the project's own (`scripts/fill_metal.py`); with it
+`signoff run ... --only drc,lvs` (run drc_16, commit 59bc2d0) passed LVS and
+every DRC rule but M2.j, Metal2's global density at 33.8% against 35%. The shift and BIST workloads'
 power and IR passed, as did the own checks: floorplan, chains, hold area, the
 chain flush with the SRAM enables watched, the four-state X-check and every
 BIST session on the final netlist.
@@ -110,10 +113,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit 532e212, with an empty HOME,
-passed all six steps in 21.6 minutes on 4 threads at low priority, beside two
-layout runs: function 789 s, flow through global placement 403 s, early
-sign-off 88 s.
+A run of `.ci/run` on a clean checkout of commit 62796f6, with an empty HOME,
+passed all six steps in 20.7 minutes on 4 threads at low priority, beside a
+sign-off run: function 749 s, flow through global placement 386 s, early
+sign-off 91 s.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
