@@ -9,6 +9,11 @@ create_generated_clock -name evt_clk -source [get_ports clk] -divide_by 1 [get_p
 # Test controls held for capture
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds the scan inputs low around the capture pulse, as the netlist capture bench
+# does (tb/capture_tb.sv, task capture_pulse), and with scan_en low no flop takes its scan
+# input. Timed from the tester's 16 ns, scan_in[6] reached a sample FIFO entry's scan input
+# 0.441 ns late in run signoff_24, through the delay cells that shift mode's hold needs.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl

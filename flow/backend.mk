@@ -7,7 +7,7 @@ $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_scan.odb,cts,))
 $(eval $(call stage,4_2_hold,$(FLOW_BUILD)/4_1_cts.odb,hold,))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_hold.odb,global_route,))
 $(eval $(call stage,5_1_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route,-gui))
-$(eval $(call stage,6_final,$(FLOW_BUILD)/5_2_eco.odb,finish,))
+$(eval $(call stage,6_final,$(FLOW_BUILD)/5_3_eco_electrical.odb,finish,))
 
 # Timing ECO on the routed database, in the chain
 # A session for each corner, as sign-off times them: the slow one repairs slew, capacitance,
@@ -25,6 +25,13 @@ $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_2_eco_slow.odb $(ECO_DEPS)
 	@mkdir -p $(FLOW_BUILD)/logs
 	set -o pipefail; ECO_CORNER=fast ECO_INPUT=5_2_eco_slow $(OPENROAD) flow/eco.tcl 2>&1 | \
 	  tee $(FLOW_BUILD)/logs/5_2_eco.log
+# A last slow session on the final route repairs slew and capacitance where the extracted wires
+# break a limit, and routes again only then (run signoff_24 had one 330 fF net that only the
+# fast session's route made).
+$(FLOW_BUILD)/5_3_eco_electrical.odb: $(FLOW_BUILD)/5_2_eco.odb $(ECO_DEPS)
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; ECO_CORNER=slow ECO_PASS=electrical ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco_electrical \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_eco_electrical.log
 
 # The tree stage and the fast-corner hold stage also repair hold in the test modes
 $(FLOW_BUILD)/4_1_cts.odb: constraints/capture.sdc constraints/shift.sdc
@@ -38,7 +45,7 @@ supply-sources: $(FLOW_BUILD)/2_2_grid.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
 hold: $(FLOW_BUILD)/4_2_hold.odb
 route: $(FLOW_BUILD)/5_1_route.odb
-eco: $(FLOW_BUILD)/5_2_eco.odb
+eco: $(FLOW_BUILD)/5_3_eco_electrical.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # GDS: the final DEF with the kit's layouts, then the seal ring and fill

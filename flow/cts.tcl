@@ -577,6 +577,20 @@ set divider_delay [expr {[event_latency] - [clock_latency $divider_pin slow max]
 puts [format "flow: %d clk_div2 registers at %.3f ns slow, group mean %.3f ns, divider to registers %.3f ns" \
   [llength $event_registers] [event_latency] $group_mean $divider_delay]
 set target [expr {$group_mean - $divider_delay}]
+# In capture mode the divider's flop is a port register on the core clock, so its clock pin
+# stays within sign-off's 1.2 ns of the port registers' mean (3% of capture's 40 ns period).
+# Run signoff_24 clocked it 1.332 ns early (1.386 ns against a mean of 2.718 ns, slow); at
+# the tree that run had it at 1.553 ns, and the route took 0.17 ns more off. The floor of
+# 0.85 ns below the group's mean leaves room for that; clk_div2's registers then follow it
+# later than the group's mean, and their crossings with clk had 1.50 ns of setup slack with
+# ideal clocks in signoff_24 (report_checks from clk_div2 to clk, slow), with hold repaired in
+# stage 4_2_hold.
+set divider_lead_max 0.85
+if {$target < $group_mean - $divider_lead_max} {
+  puts [format "flow: divider target %.3f ns raised to %.3f ns, %.2f ns under the group's mean" \
+    $target [expr {$group_mean - $divider_lead_max}] $divider_lead_max]
+  set target [expr {$group_mean - $divider_lead_max}]
+}
 set pin_box [[$divider findITerm CLK] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]

@@ -27,6 +27,18 @@ set eco_route 1
 if {[info exists ::env(ECO_ROUTE)]} {
   set eco_route $::env(ECO_ROUTE)
 }
+# ECO_PASS=electrical makes a last slow-corner session on the final route that repairs slew
+# and capacitance alone, and only where the extracted wires break a limit. In run signoff_24
+# one X1 inverter drove 330 fF against 300: the slow session had judged its net on the first
+# route, and the fast session's route from the guides took it around the H1/H3 stack. With
+# nothing over a limit the session keeps every wire and only writes the database again.
+set eco_pass timing
+if {[info exists ::env(ECO_PASS)]} {
+  set eco_pass $::env(ECO_PASS)
+}
+if {$eco_pass ni {timing electrical} || ($eco_pass eq "electrical" && $eco_corner ne "slow")} {
+  error "ECO_PASS must be timing, or electrical at the slow corner, not $eco_pass at $eco_corner"
+}
 set flow_corners $eco_corner
 source [file join [file dirname [info script]] setup.tcl]
 open_stage $eco_input
@@ -43,12 +55,12 @@ set constraints [file dirname $::env(FLOW_SDC)]
 # capacitance times 1.12, and so does this stage.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-  global platform build eco_corner
+  global platform build eco_corner eco_output
   set factor [expr {$eco_corner eq "slow" ? 1.12 : 0.88}]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   adjust_rc -cc_factor $factor -gndc_factor $factor
-  write_spef $build/5_2_eco.$eco_corner.spef
-  read_spef $build/5_2_eco.$eco_corner.spef
+  write_spef $build/$eco_output.$eco_corner.spef
+  read_spef $build/$eco_output.$eco_corner.spef
 }
 
 # Constraints of one mode, with parasitics extracted from the routed wires
@@ -113,7 +125,7 @@ proc net_span {net} {
   }
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-if {$eco_corner eq "slow"} {
+if {$eco_corner eq "slow" && $eco_pass eq "timing"} {
   set chained {}
   foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
@@ -209,7 +221,24 @@ global_route -start_incremental -allow_congestion
 # Each mode's extraction takes minutes at this size, so each mode is entered once; shift,
 # with 40 ns shift clocks and 1.3 ns of setup slack at the tree, is left to sign-off.
 set summary [open $reports/$eco_output.summary.rpt w]
-if {$eco_corner eq "slow"} {
+if {$eco_pass eq "electrical"} {
+  # Limits of every mode: test_mode free, as in repair.tcl
+  enter_mode func
+  unset_case_analysis [get_ports test_mode]
+  set counts {}
+  foreach kind {slew capacitance fanout} {
+    if {[catch {sta::max_${kind}_violation_count} count]} {
+      error "flow: no $kind violation count: $count"
+    }
+    puts $summary "${kind}_violations_before $count"
+    lappend counts $count
+  }
+  puts "flow: slew, capacitance and fanout violations on the final route: [join $counts {, }]"
+  if {[tcl::mathop::+ {*}$counts] > 0} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+} elseif {$eco_corner eq "slow"} {
   foreach mode {func capture} {
     set slack [enter_mode $mode]
     set hold [sta::worst_slack -min]
@@ -222,8 +251,10 @@ if {$eco_corner eq "slow"} {
       repair_design -slew_margin 10 -cap_margin 10
       set_case_analysis 0 [get_ports test_mode]
     }
-    if {[sta::worst_slack -max] < 0.05} {
-      repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
+    # The margin covers what the fast session's route takes back: in eco_24 func setup read
+    # +0.046 ns on the estimates here and -0.041 ns at sign-off (0.087 ns lost).
+    if {[sta::worst_slack -max] < 0.15} {
+      repair_timing -setup -setup_margin 0.15 -max_passes 10 -repair_tns 100
     }
     if {[sta::worst_slack -min] < 0.02} {
       repair_timing -hold -hold_margin 0.02
@@ -242,8 +273,10 @@ if {$eco_corner eq "slow"} {
     enter_mode $mode
     set hold [sta::worst_slack -min]
     puts $summary [format "hold_wns_fast_%s_before %.3f" $mode $hold]
-    if {$hold < 0.05} {
-      repair_timing -hold -hold_margin 0.05
+    # The margin covers the route that follows: in eco_24 capture and shift hold read
+    # +0.050 ns on the estimates here and -0.013 ns at sign-off (0.063 ns lost).
+    if {$hold < 0.1} {
+      repair_timing -hold -hold_margin 0.1
     }
     if {$mode eq "func"} {
       # The event port's data pads against the forwarded clock
@@ -334,14 +367,14 @@ if {[dict size $touched] > 0 || $unrouted > 0} {
   puts "flow: wires of $rerouted more nets removed; every net is routed again from its guides"
   puts $summary "eco_wires_removed $rerouted"
   puts "flow: [unmark_congested_guides] congested guides unmarked"
-  detailed_route -output_drc $reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  detailed_route -output_drc $reports/$eco_output.drc.rpt -drc_report_iter_step 10 -verbose 1 \
     -droute_end_iter $route_end_iter
   set violations [drt::detailed_route_num_drvs]
 
   # Antenna repair as after the first detailed route: rounds repeat while nets remain and
   # their count falls, at most three times. One round left 6 of 55 antenna nets in the slow
   # ECO trial on route_14.
-  set antennas [check_antennas -report_file $reports/5_2_eco.antenna.rpt]
+  set antennas [check_antennas -report_file $reports/$eco_output.antenna.rpt]
   puts "flow: $violations routing violations, $antennas antenna nets after the ECO route"
   set repaired 0
   while {$antennas > 0 && $repaired < 3} {
@@ -350,11 +383,11 @@ if {[dict size $touched] > 0 || $unrouted > 0} {
     check_placement -verbose
     global_connect
     puts "flow: [unmark_congested_guides] congested guides unmarked"
-    detailed_route -output_drc $reports/5_2_eco.drc.rpt -drc_report_iter_step 10 -verbose 1 \
+    detailed_route -output_drc $reports/$eco_output.drc.rpt -drc_report_iter_step 10 -verbose 1 \
       -droute_end_iter $route_end_iter
     set violations [drt::detailed_route_num_drvs]
     set before $antennas
-    set antennas [check_antennas -report_file $reports/5_2_eco.antenna.rpt]
+    set antennas [check_antennas -report_file $reports/$eco_output.antenna.rpt]
     puts "flow: antenna round $repaired: $antennas nets, $violations routing violations"
     if {$antennas >= $before} {
       break
