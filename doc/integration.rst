@@ -327,7 +327,10 @@ Chain 6 begins with the sample FIFO's falling-edge flops, so ``scan_in[6]`` is
 timed from the falling edge of group 3's clock. While it shifts, the tester
 holds the three resets high and ``smp_frame``, ``smp_valid``, ``smp_data``,
 ``ring_cs`` and ``ring_di`` at 0. The phase counter stays at 0 while scan_en is
-0, so every shift burst starts with group 0. In capture, the sample, ring and
+0, so every shift burst starts with group 0. Around the capture pulse the
+tester holds every ``scan_in`` low with scan_en, as the netlist capture
+simulation does; the capture constraints state this, since no flop takes its
+scan input then. In capture, the sample, ring and
 event-port domains run on a group clock through the test muxes, and
 ``evt_clk`` forwards group 3's clock. Shift neither writes the SRAMs nor draws
 SRAM power, but the arrays do not survive a scan session. Reset the chip and

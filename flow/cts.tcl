@@ -383,10 +383,11 @@ puts "flow: sample clock test mux fed from [$root_net getName] (was [expr {$old_
 # Clock net of a branch whose arrival, plus a local delay and 0.3 ns per mm from its driver,
 # comes closest to a target; nets near the pin are preferred, and none goes past the fanout
 # limit or already feeds a macro
-proc pick_net {nets target pin_x pin_y local_delay extra_loads} {
+proc pick_net {nets target pin_x pin_y local_delay extra_loads {skip {}}} {
   set best ""
   set best_cost 1e9
   foreach net $nets {
+    if {$net in $skip} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
@@ -595,7 +596,6 @@ set pin_box [[$divider findITerm CLK] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set net [pick_net $nets $target $pin_x $pin_y 0.15 $extra_loads]
-dict incr extra_loads $net
 set buffer [odb::dbInst_create $block $buffer_master divider_clock]
 set leaf [odb::dbNet_create $block divider_clock]
 $leaf setSigType CLOCK
@@ -608,6 +608,25 @@ $buffer setPlacementStatus PLACED
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack -max
+# pick_net's estimate can miss by 0.2 ns (1.665 ns for a target of 1.865 ns in trial cts_25):
+# while the divider stands more than 0.8 ns under the group's mean, its buffer takes the next
+# candidate net, at most five times; the buffer stays where it stands.
+set tried [list $net]
+while {[clock_latency $divider_pin slow max] < $group_mean - 0.8 && [llength $tried] < 6} {
+  set short [expr {$group_mean - 0.8 - [clock_latency $divider_pin slow max]}]
+  set target [expr {$target + $short}]
+  set next [pick_net $nets $target $pin_x $pin_y 0.15 $extra_loads $tried]
+  if {$next eq ""} break
+  puts [format "flow: divider clocked at %.3f ns from %s, %.3f ns short; trying %s" \
+    [clock_latency $divider_pin slow max] [$net getName] $short [$next getName]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $next
+  set net $next
+  lappend tried $net
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
+dict incr extra_loads $net
 puts [format "flow: divider clocked at %.3f ns from %s, clk_div2 registers at %.3f ns slow, group mean %.3f ns" \
   [clock_latency $divider_pin slow max] [$net getName] [event_latency] $group_mean]
 
