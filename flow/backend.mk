@@ -8,6 +8,7 @@ $(eval $(call stage,4_2_hold,$(FLOW_BUILD)/4_1_cts.odb,hold,))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/4_2_hold.odb,global_route,))
 $(eval $(call stage,5_1_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route,-gui))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_3_eco_electrical.odb,finish,))
+$(FLOW_BUILD)/6_final.odb: flow/net_names.tcl
 
 # Timing ECO on the routed database, in the chain
 # A session for each corner, as sign-off times them: the slow one repairs slew, capacitance,
@@ -15,7 +16,7 @@ $(eval $(call stage,6_final,$(FLOW_BUILD)/5_3_eco_electrical.odb,finish,))
 # fast one repairs hold in func, capture and shift, then routes every net again from its
 # guides once. On route_8 an ECO that routed after one corner lost 0.5 ns of setup on the SRAM
 # read nets (run eco_8); its estimates of new nets now take 1.5 times the layer capacitance.
-ECO_DEPS := flow/eco.tcl flow/setup.tcl constraints/flow.sdc constraints/func.sdc constraints/common.sdc \
+ECO_DEPS := flow/eco.tcl flow/setup.tcl flow/net_names.tcl constraints/flow.sdc constraints/func.sdc constraints/common.sdc \
             constraints/capture.sdc constraints/shift.sdc
 $(FLOW_BUILD)/5_2_eco_slow.odb: $(FLOW_BUILD)/5_1_route.odb $(ECO_DEPS)
 	@mkdir -p $(FLOW_BUILD)/logs

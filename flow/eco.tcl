@@ -41,6 +41,7 @@ if {$eco_pass ni {timing electrical} || ($eco_pass eq "electrical" && $eco_corne
 }
 set flow_corners $eco_corner
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 open_stage $eco_input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -57,6 +58,7 @@ define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
   global platform build eco_corner eco_output
   set factor [expr {$eco_corner eq "slow" ? 1.12 : 0.88}]
+  rename_clashing_nets
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   adjust_rc -cc_factor $factor -gndc_factor $factor
   write_spef $build/$eco_output.$eco_corner.spef

@@ -9,6 +9,8 @@ if {[info exists ::env(FINISH_INPUT)]} {
   set finish_input $::env(FINISH_INPUT)
 }
 open_stage $finish_input
+source [file join [file dirname [info script]] net_names.tcl]
+rename_clashing_nets
 set_propagated_clock [all_clocks]
 global_connect
 

@@ -6,6 +6,8 @@ set flow_corners [list $::env(MODE_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 set stage $::env(MODE_STAGE)
 open_stage $stage
+source [file join [file dirname [info script]] net_names.tcl]
+rename_clashing_nets
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
