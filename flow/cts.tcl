@@ -383,11 +383,10 @@ puts "flow: sample clock test mux fed from [$root_net getName] (was [expr {$old_
 # Clock net of a branch whose arrival, plus a local delay and 0.3 ns per mm from its driver,
 # comes closest to a target; nets near the pin are preferred, and none goes past the fanout
 # limit or already feeds a macro
-proc pick_net {nets target pin_x pin_y local_delay extra_loads {skip {}}} {
+proc pick_net {nets target pin_x pin_y local_delay extra_loads} {
   set best ""
   set best_cost 1e9
   foreach net $nets {
-    if {$net in $skip} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
@@ -406,6 +405,22 @@ proc pick_net {nets target pin_x pin_y local_delay extra_loads {skip {}}} {
     }
   }
   return $best
+}
+
+# The nets that pick_net would take, best first
+proc rank_nets {nets target pin_x pin_y local_delay extra_loads} {
+  set ranked {}
+  foreach net $nets {
+    set best [pick_net [list $net] $target $pin_x $pin_y $local_delay $extra_loads]
+    if {$best eq ""} continue
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+    set arrival [clock_latency "[[$driver getInst] getName]/X" slow max]
+    set estimate [expr {$arrival + $local_delay + $distance * 0.0003}]
+    lappend ranked [list $net [expr {abs($estimate - $target) + $distance * 0.0005}]]
+  }
+  return [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
 }
 
 proc net_arrival {net} {
@@ -608,24 +623,37 @@ $buffer setPlacementStatus PLACED
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack -max
-# pick_net's estimate can miss by 0.2 ns (1.665 ns for a target of 1.865 ns in trial cts_25):
-# while the divider stands more than 0.8 ns under the group's mean, its buffer takes the next
-# candidate net, at most five times; the buffer stays where it stands.
-set tried [list $net]
-while {[clock_latency $divider_pin slow max] < $group_mean - 0.8 && [llength $tried] < 6} {
-  set short [expr {$group_mean - 0.8 - [clock_latency $divider_pin slow max]}]
-  set target [expr {$target + $short}]
-  set next [pick_net $nets $target $pin_x $pin_y 0.15 $extra_loads $tried]
-  if {$next eq ""} break
-  puts [format "flow: divider clocked at %.3f ns from %s, %.3f ns short; trying %s" \
-    [clock_latency $divider_pin slow max] [$net getName] $short [$next getName]]
+# pick_net's estimate can miss by 0.2 ns or more (1.665 ns for a target of 1.865 ns in trial
+# cts_25, and the next net it offered gave 2.375 ns), so the buffer tries the eight nets that
+# rank best and keeps the earliest whose measured arrival stands at most 0.8 ns under the
+# group's mean, or the latest if none does. The buffer stays where it stands.
+set floor [expr {$group_mean - 0.8}]
+set measured {}
+foreach candidate [lrange [rank_nets $nets $target $pin_x $pin_y 0.15 $extra_loads] 0 7] {
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $next
-  set net $next
-  lappend tried $net
+  [$buffer findITerm A] connect $candidate
   estimate_parasitics -placement
   sta::worst_slack -max
+  set arrival [clock_latency $divider_pin slow max]
+  puts [format "flow: divider from %s at %.3f ns" [$candidate getName] $arrival]
+  lappend measured [list $candidate $arrival]
 }
+set above {}
+foreach entry $measured {
+  if {[lindex $entry 1] >= $floor} {
+    lappend above $entry
+  }
+}
+set above [lsort -real -index 1 $above]
+if {[llength $above]} {
+  set net [lindex $above 0 0]
+} else {
+  set net [lindex [lsort -real -index 1 -decreasing $measured] 0 0]
+}
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect $net
+estimate_parasitics -placement
+sta::worst_slack -max
 dict incr extra_loads $net
 puts [format "flow: divider clocked at %.3f ns from %s, clk_div2 registers at %.3f ns slow, group mean %.3f ns" \
   [clock_latency $divider_pin slow max] [$net getName] [event_latency] $group_mean]
