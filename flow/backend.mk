@@ -89,6 +89,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb scripts/stream_gds.py scrip
 # project's own checks on the final netlist. The steps run side by side (SIGNOFF_JOBS at a
 # time), every step runs, and the target fails at the end if any failed; each step's output
 # goes to build/signoff/logs. RECORD=--record renews runs/signoff.csv from the main run.
+# bist-final and latency-final share the Verilator bench of the final netlist, which is built
+# once before the steps start, with the RTL bench that latency-final also reads: in run
+# signoff_24 both steps built it into one folder at once, and the compiler stopped with a bus
+# error on a file that the other build was rewriting.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
 SIGNOFF_STEPS := signoff-main signoff-shift signoff-bist check-floorplan check-floorplan-pins-fault check-chains \
                  check-hold-area sim-scan-final sim-capture-final xcheck-final bist-final latency-final
@@ -97,6 +101,9 @@ RECORD ?=
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/signoff/logs
+	$(MAKE) --no-print-directory netlist-bench $(BENCH_DIR)/obj/cocoon_tb NETLIST=$(FINAL_NETLIST) \
+	  > $(BUILD)/signoff/logs/netlist-bench.log 2>&1 \
+	  || { tail -20 $(BUILD)/signoff/logs/netlist-bench.log; echo "signoff: failed: netlist-bench"; exit 1; }
 	@for step in $(SIGNOFF_STEPS); do echo "$$step"; done | \
 	  xargs -P $(SIGNOFF_JOBS) -I STEP sh -c '$(MAKE) --no-print-directory STEP > $(BUILD)/signoff/logs/STEP.log 2>&1; \
 	    echo "signoff: STEP exit $$?"' | tee $(BUILD)/signoff/logs/steps.txt

@@ -48,6 +48,9 @@ $(NETLIST_BENCH): $(NETLIST_BENCH_DIR)/netlist.path $(NETLIST) tb/cocoon_tb.sv s
 	  || { grep -E "^%Error" $(NETLIST_BENCH_DIR)/build.log | head -20; echo "netlist bench: FAIL, build"; exit 1; }; \
 	  echo "netlist bench: built in $$(( $$(date +%s) - start )) s"
 
+.PHONY: netlist-bench
+netlist-bench: $(NETLIST_BENCH)
+
 # Every BIST session (run sessions, the start of run bist), with a table per session and controller
 BIST_REPORT := $(NETLIST_BENCH_DIR)/bist_report.txt
 
