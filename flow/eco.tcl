@@ -227,19 +227,90 @@ if {$eco_pass eq "electrical"} {
   # Limits of every mode: test_mode free, as in repair.tcl
   enter_mode func
   unset_case_analysis [get_ports test_mode]
-  set counts {}
-  # OpenSTA's fanout count crashed here (signal 11 in CheckFanouts::check on trial eco_25);
-  # fanout is repaired by repair_design with the rest and judged by sign-off.
-  foreach kind {slew capacitance} {
-    if {[catch {sta::max_${kind}_violation_count} count]} {
-      error "flow: no $kind violation count: $count"
+  # The pads' outside pins carry the board's load over their Liberty limits, which sign-off
+  # judges against their tables ([[timing.macro_pin]]) and no repair can change; only the
+  # other pins ask for a repair and the route after it. OpenSTA's fanout count crashed here
+  # (signal 11 in CheckFanouts::check on trial eco_25); fanout is repaired by repair_design
+  # with the rest and judged by sign-off.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  puts $text
+  set violators {}
+  set pads 0
+  set parsed 0
+  set section ""
+  foreach line [split $text "\n"] {
+    regexp {^max (slew|capacitance)} $line -> section
+    if {[string first VIOLATED $line] < 0} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin limit value]} {
+      error "flow: unparsed line in the limit report: $line"
     }
-    puts $summary "${kind}_violations_before $count"
-    lappend counts $count
+    incr parsed
+    set slash [string last / $pin]
+    set inst NULL
+    if {$slash > 0} {
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      }
+    }
+    if {$inst ne "NULL" && [[$inst getMaster] isPad]} {
+      incr pads
+      continue
+    }
+    dict set violators $pin [list $inst [string range $pin [expr {$slash + 1}] end] $section $limit $value]
   }
-  puts "flow: slew and capacitance violations on the final route: [join $counts {, }]"
-  if {[tcl::mathop::+ {*}$counts] > 0} {
-    report_check_types -max_slew -max_capacitance -violators
+  set counted 0
+  foreach kind {slew capacitance} {
+    set count [sta::max_${kind}_violation_count]
+    puts $summary "${kind}_violations_before $count"
+    incr counted $count
+  }
+  if {$counted > 0 && $parsed == 0} {
+    error "flow: $counted slew and capacitance violations counted, none found in the report"
+  }
+  puts $summary "violators_off_pads [dict size $violators]"
+  puts "flow: [dict size $violators] pins over a slew or capacitance limit on the final route, and $pads pad pins at the board's load"
+
+  # Each driver over a limit takes the least larger drive of its cell whose limit stands 25%
+  # over what it sees, since a resized cell keeps its net's guides. On trial eco_25 the
+  # repair's buffer left _161134_ at 340 fF after the route, against 300.
+  set unsized 0
+  dict for {pin entry} $violators {
+    lassign $entry inst mterm section limit value
+    set driver NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $mterm]
+      if {$iterm ne "NULL" && [$iterm getIoType] eq "OUTPUT"} {
+        set driver $inst
+      } elseif {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+      }
+    }
+    set master [expr {$driver eq "NULL" ? "" : [[$driver getMaster] getName]}]
+    set larger ""
+    if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
+      foreach step {2 3 4 6 8 12 16} {
+        if {$step > $size && $step >= $size * $value / $limit * 1.25} {
+          set larger [[ord::get_db] findMaster ${family}_$step]
+          if {$larger ne "NULL"} break
+          set larger ""
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts "flow: no larger drive for $pin ($section $value against $limit, driver $master)"
+      incr unsized
+      continue
+    }
+    if {![$driver swapMaster $larger]} {
+      error "flow: [$driver getName] could not take [$larger getName]"
+    }
+    puts "flow: $pin $section $value against $limit: [$driver getName] from $master to [$larger getName]"
+  }
+  if {$unsized > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
 } elseif {$eco_corner eq "slow"} {
