@@ -17,7 +17,10 @@ the own checks except ``bist-final``, whose Verilator build stopped on a
 compiler bus error (``c++: internal compiler error: Bus error``) while the
 other steps ran beside it, as in signoff_23; run alone on the same netlist
 (``make bist-netlist``) every session ran alone and every controller ended
-done without a fail.
+done without a fail. The cause, found afterwards in ``tb/netlist.mk``:
+``bist-final`` and ``latency-final`` both build the final netlist's bench
+into one Verilator folder, and they ran at once. ``make signoff`` now builds
+that bench once before the steps start (commit 9c92f68).
 
 Before and after, by class (signoff_18 at 6c6d994, signoff_24 at 97900ad;
 slow corner unless named):
