@@ -66,3 +66,9 @@ eco_23,b410944,ECO on route_23,-0.632,,,,0,,"slow session could not undo rebuffe
 signoff_23,b410944,sign-off (full make signoff),-0.799,,0.036,0,0,,"SIGNOFF FAIL: slack (func -0.799, capture -0.457 scan_in[6]), electrical (one X1 inverter 338 fF), clocks (capture port skew 1.337 ns, the divider flop early, 1 of 2,204); no SRAM pin over; IR 0.332/0.144/0.362%; mutants 30/30 and 20/20; bist-final build stopped on a compiler bus error under load, passed alone"
 eco_24,5795675,ECO on route_23 with short rebuffer chains removed,0.046,,,,0,,"55 chained rebuffer cells removed in the slow session; func setup -0.106 before the repair, +0.046 after (estimates)"
 signoff_24,97900ad,sign-off (run of record; layout to the route at b410944 and ECO at 5795675),-0.441,-0.524,-0.013,0,0,,"SIGNOFF FAIL on slack (func -0.041 ns on 2, capture -0.441 ns on scan_in[6], capture and shift hold -0.013 ns fast on 1), electrical (one X1 inverter 330 fF) and clocks (capture port skew 1.332 ns, the divider flop early, 1 of 2,204); no SRAM pin over; IR 0.332/0.144/0.362%; 1,896 hold buffers (2.3%); mutants 30/30 and 20/20; bist-final stopped on a compiler bus error under load and passed alone"
+cts_25,efbfd94,clock tree trial on route_23's scan database (build t3),-0.718,-11.164,,,,,"divider floor: eight nets measured 1.553 to 2.375 ns, kept 2.024 ns (group mean 2.715); clk_div2 registers at 3.423 ns; capture setup +0.796 at the tree with scan_in held in capture"
+eco_25,78126a8,electrical pass trial on signoff_24's ECO database (build t3e),,,,,0,,"found _161134_ at 330 fF besides 46 pad pins; repair_design added one buffer, full route 73 min at 4 threads, 0 violations after two antenna rounds; the inverter then read 340 fF"
+eco_25b,700a12b,electrical pass trial on eco_25 without routing (build t3e),,,,,,,"_161134_ resized from sg13g2_inv_1 to sg13g2_inv_2; 2 nets to route again"
+route_25,efbfd94,layout chain of signoff_25 from an empty build (8 threads),-1.337,,,0,0,,"global route -3.499 before repair, -1.337 after (clk_div2 into the event counters, read with both corners loaded); detailed route 0 violations, 87 antenna nets, 0 after one round"
+eco_26,700a12b,ECO on route_25 (slow and fast sessions and the electrical pass),0.130,,,,0,,"108 chained rebuffer cells removed; func setup -0.529 before the slow repair, +0.130 after (estimates); fast hold func/capture/shift +0.057/+0.101/+0.103 (estimates); electrical pass resized _194921_ (310 fF) to inv_2 and routed again: 0 violations, 0 antenna nets"
+signoff_25,34b844e,sign-off (run of record; layout from an empty build at 9017ae4/efbfd94/700a12b),-0.241,-0.241,0.070,0,0,,"SIGNOFF FAIL on one design item: func setup -0.241 ns slow on 1 of 19,028 endpoints (host access t_addr[3] to t_addr[1]); clocks and electrical failed only on stale pending rows (capture port skew 1.180 ns, 0 of 2,198 over; no pin over a limit); hold +0.070 fast; IR 0.332/0.147/0.362%; mutants 30/30 and 20/20; every own check passed, bist-final included"

@@ -1,5 +1,89 @@
-Sign-off on eco_24: signoff_24 (run of record)
+Sign-off on eco_26: signoff_25 (run of record)
 ==============================================
+
+``make THREADS=8 SIGNOFF_JOBS=4 RECORD=--record signoff`` from an empty build
+folder, in the chain route_25 and eco_26 (``runs/routing.rst``): synthesis to
+the scan stage at commit 9017ae4, the tree and the routes at efbfd94, the ECO
+and the final stages at 700a12b; the commits between change only the tree's
+divider step, the ECO and documents. Once the GDS was written the command was
+stopped and started again at commit 34b844e, whose sign-off recipe builds the
+final netlist's bench once before the steps; it rebuilt no stage and ran every
+sign-off step. The main configuration ran for 66 minutes and wrote
+``runs/signoff.csv``.
+
+The verdict was SIGNOFF FAIL, with one item failing in the design: func setup
+at the slow corner, -0.241 ns on 1 of 19,028 endpoints. The checks clocks and
+electrical failed only on their pending rows, which nothing failed under any
+more and which are removed. Every other check passed (lock, design, size,
+bench, structure, placement, antenna, crossings, coverage, parasitics,
+corners, grid, equiv, exceptions, constrained, sdc, routing, macros, rtl,
+lvs 26 of 26, drc, power, ir, gatesim, mutants 30 of 30 and 20 of 20,
+goals, faults 4 of 4). The shift and BIST variants passed, and so did every
+own check: floorplan, the pin-reach fault case, chains, hold area, the chain
+flush, the scan capture on the final netlist, the four-state check, every
+BIST session on the final netlist (which signoff_23 and signoff_24 could not
+build beside the other steps) and the latency run on the final netlist.
+
+Before and after, by class (signoff_24 at 97900ad, signoff_25 at 34b844e;
+slow corner unless named):
+
+==================================  ===========================  ===========================
+Figure                              signoff_24                   signoff_25
+==================================  ===========================  ===========================
+SRAM pins over slew or capacitance  0                            0
+Other pins over their limits        1 (X1 inverter, 330 fF)      0
+Port skew, capture slow/typ/fast    1.332 / 0.865 / 0.663 ns     1.180 / 0.917 / 0.728 ns
+Port registers over, capture slow   1 of 2,204 (divider flop)    0 of 2,198
+Port skew, func clk                 0.074 / 0.074 / 0.067 ns     0.160 / 0.134 / 0.108 ns
+Port skew, func ring_clk            0.591 / 0.455 / 0.356 ns     0.724 / 0.573 / 0.460 ns
+Port skew, func smp_clk             0.184 / 0.145 / 0.119 ns     0.180 / 0.144 / 0.121 ns
+Port skew, shift (worst group)      0.721 / 0.580 / 0.547 ns     0.790 / 0.554 / 0.414 ns
+Func setup WNS / TNS, slow          -0.041 / -0.083 ns (2)       -0.241 / -0.241 ns (1)
+Func setup, typ / fast              +1.729 / +2.339              +1.645 / +2.275
+Func hold, slow / typ / fast        +0.121 / +0.057 / +0.019     +0.204 / +0.126 / +0.070
+Capture setup WNS, slow             -0.441 ns (1)                +1.562
+Capture recovery, slow              +0.660                       +0.562
+Capture setup, typ / fast           +1.139 / +2.002              +2.452 / +2.952
+Capture hold, slow / typ / fast     +0.121 / +0.057 / -0.013 (1) +0.204 / +0.126 / +0.070
+Shift setup, slow / typ / fast      +1.629 / +4.705 / +5.193     +1.539 / +4.724 / +5.194
+Shift hold, slow / typ / fast       +0.242 / +0.070 / -0.013 (1) +0.336 / +0.196 / +0.105
+Hold buffers                        1,896 (2.3% of cell area)    1,986 (2.4%)
+Utilization, floorplan / final      52.1% / 57.9%                52.1% / 58.0%
+IR, functional burst                0.332% at 85.6 mW            0.332% at 85.6 mW
+IR, random-fill shift               0.144% at 44.1 mW            0.147% at 44.1 mW
+IR, BIST (all four sessions)        0.362% at 95.5 mW            0.362% at 95.5 mW
+Mutants, all / control              100% / 100%                  100% / 100%
+==================================  ===========================  ===========================
+
+Closed since signoff_24:
+
+- Capture port skew: the divider's flop stands 0.69 ns under its group's
+  mean at the tree (2.024 ns) and is no longer the outlier; the worst port
+  register is now a ring register 1.180 ns after the mean, 0.020 ns inside the
+  bar, so this margin is thin.
+- Capture setup: the scan inputs are held low around the capture pulse, and
+  capture's worst setup is +1.562 ns.
+- Electrical: the last slow session resized the one driver that the final
+  route put over its limit (``_194921_``, 310 fF, to ``sg13g2_inv_2``).
+- Hold: the fast session's margin of 0.1 ns left +0.070 ns at the fast corner
+  in func and capture and +0.105 ns in shift.
+
+Open: func setup, -0.241 ns on one path inside the host access
+(``t_addr[3]`` into ``t_addr[1]``). It runs through an X1 xor2 driving 125 fF
+at a 1.61 ns slew and an X1 nand4 at 1.14 ns. The slow session had repaired
+func to +0.130 ns on its estimates, and the fast and electrical sessions then
+routed every net again. This is the third attempt on the ECO's func setup
+(eco_23 -0.799 ns, eco_24 -0.041 ns, eco_26 -0.241 ns), so the item stands in
+``signoff/pending`` with its cause and the next step: a setup repair by
+resizing alone in the electrical session, on the final route. The func setup
+margin of signoff_18 (+0.056 ns) is not kept; its capture recovery margin
+(+0.022 ns) is (+0.562 ns).
+
+``make views`` on the database of this run wrote and read back every view.
+``signoff run ... --release`` was not run, since the run did not pass.
+
+Sign-off on eco_24: signoff_24
+==============================
 
 ``make THREADS=8 SIGNOFF_JOBS=4 RECORD=--record signoff`` in a copy of
 signoff_23's build folder: the stages through route_23's detailed route
