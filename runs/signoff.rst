@@ -79,8 +79,11 @@ resizing alone in the electrical session, on the final route. The func setup
 margin of signoff_18 (+0.056 ns) is not kept; its capture recovery margin
 (+0.022 ns) is (+0.562 ns).
 
-``make views`` on the database of this run wrote and read back every view.
-``signoff run ... --release`` was not run, since the run did not pass.
+``make views`` on the database of this run (in its build folder, 2 threads)
+wrote and read back every view; the read-back of the slow-corner views timed
+func at -0.241 ns on the same endpoint. Release 1.0 is this run's layout at
+commit 34b844e, handed over although not signed off. ``signoff run ...
+--release`` was not run, since the run did not pass.
 
 Sign-off on eco_24: signoff_24
 ==============================

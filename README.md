@@ -11,19 +11,20 @@ ring. The design is built flat as one level, `cocoon`.
 
 ![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed route of run route_23 (`runs/routing.rst`), the
-layout chain of sign-off runs signoff_23 and signoff_24, with the template
+The picture is the detailed route of run route_25 (`runs/routing.rst`), the
+layout chain of sign-off run signoff_25, with the template
 macros on the north and south core edges and the two engine bands between
 them. In the middle, H0/H2 stand on the west edge, COV/COEF on the east edge
 and H1/H3 halfway between, which leaves two passages between the bands; each
 north middle macro stands 3 um above the one below it. The picture shows cells
 and macros; the flow's picture draws no wires at chip scale.
 
-**The chip is not signed off.** The run of record, signoff_24, ended SIGNOFF
-FAIL with three checks open (slack, electrical, clocks), each on one to three
-endpoints or pins; `signoff/pending` and the section "Status" below give the
-figures and causes. Release 1.0 is built from commit 97900ad, the commit of
-that run, and its database; see "Release 1.0" below.
+**The chip is not signed off.** The run of record, signoff_25, ended SIGNOFF
+FAIL with one item open in the design: func setup at the slow corner,
+-0.241 ns on one endpoint of 19,028. `signoff/pending` and the section
+"Status" below give the figure and its cause. Release 1.0 is built from
+commit 34b844e, the commit of that run, and its database; see "Release 1.0"
+below.
 
 ## RTL freeze
 
@@ -37,26 +38,26 @@ of the bench check it in every core cycle of the transfer.
 
 ## Targets and results
 
-Unless a row says otherwise, figures come from sign-off run signoff_24:
-`make THREADS=8 SIGNOFF_JOBS=4 RECORD=--record signoff` at commit 97900ad
-(`runs/signoff.rst`).
+Unless a row says otherwise, figures come from sign-off run signoff_25:
+`make THREADS=8 SIGNOFF_JOBS=4 RECORD=--record signoff` from an empty build
+folder, with the sign-off steps at commit 34b844e (`runs/signoff.rst`).
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Trigger latency at most 48 core cycles, uncontended | 25 cycles on the RTL and 25 on the final netlist | signoff_24 (bench) and `make latency-final` |
-| No dropped sample in the sustained workload | 0 dropped, RTL and final netlist | signoff_24, `make latency-final` |
-| Setup clean at the slow corner, 117.5 MHz | **not met**: func -0.041 ns on 2 endpoints, capture -0.441 ns on 1 (`scan_in[6]`); shift +1.629 ns. signoff_18 had met it (+0.056 ns func, +0.022 ns capture) | signoff_24 |
-| Hold clean at both corners, every mode | **not met** on 1 endpoint: -0.013 ns at the fast corner in capture and shift (a ring register); func met (+0.019 ns fast) | signoff_24 |
-| Slew, capacitance and fanout within limits | **not met** on 1 pin: an X1 inverter at 330 fF against 300; no SRAM pin over (8 in signoff_18) | signoff_24 |
-| Port registers within 1.2 ns of the mean (3% of capture's 40 ns) | **not met** on 1 of 2,204: the divider's flop 1.332 ns early in capture; 129 over in signoff_18 | signoff_24 |
-| No routing overflow or violation | 0 tracks of overflow; 0 detailed-route violations after the route and the ECO; 0 antenna nets | route_23, eco_24, signoff_24 |
-| Die and core | die 3.920 x 2.424 mm (9,502,080 um2, the goal); core 52.1% at the floorplan, 57.9% after the tree, repairs and ECO | signoff_24, `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | see "Status" (all five pads per rail as feed points) | signoff_24 and its shift and BIST variants |
-| Hold buffers under 10% of cell area | 1,896 hold buffers, 2.3% of the standard-cell area | signoff_24, `make check-hold-area` |
-| Eight scan chains balanced within 5% | checked by `make check-chains`; every chain flushes and captures with the staggered clocks on the final netlist | signoff_24, `make sim-scan-final`, `make sim-capture-final` |
-| Bench catches 85% of mutants, 70% in control logic | 100% (30 of 30), 100% (20 of 20), with the probe runs as an extra bench | signoff_24 |
-| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | signoff_24 |
-| Size about 32,000 cells | 59,101 logic cells at `MATCH_LANES` = 64, buffers and ties aside; 64,000 is the locked ceiling, not the plan | signoff_24 (size check) |
+| Trigger latency at most 48 core cycles, uncontended | 25 cycles on the RTL and 25 on the final netlist | signoff_25 (bench and `latency-final`) |
+| No dropped sample in the sustained workload | 0 dropped, RTL and final netlist | signoff_25 (bench and `latency-final`) |
+| Setup clean at the slow corner, 117.5 MHz | **not met** on 1 endpoint: func -0.241 ns (host access `t_addr[3]` into `t_addr[1]`); capture +1.562 ns, capture recovery +0.562 ns, shift +1.539 ns; func typ/fast +1.645/+2.275 ns | signoff_25 |
+| Hold clean at both corners, every mode | met: worst +0.070 ns (fast, func and capture), shift +0.105 ns | signoff_25 |
+| Slew, capacitance and fanout within limits | met; no SRAM pin over (8 in signoff_18) | signoff_25 |
+| Port registers within 1.2 ns of the mean (3% of capture's 40 ns) | met: capture 1.180 ns at the slow corner (0 of 2,198 over; 129 over in signoff_18), func clk 0.160 ns, shift 0.790 ns | signoff_25 |
+| No routing overflow or violation | 0 tracks of overflow; 0 detailed-route violations after the route and each ECO session; 0 antenna nets | route_25, eco_26, signoff_25 |
+| Die and core | die 3.920 x 2.424 mm (9,502,080 um2, the goal); core 52.1% at the floorplan, 58.0% after the tree, repairs and ECO | signoff_25, `make check-floorplan` |
+| Static IR at most 2% per rail at 1.25 times the power | met, see "Status" (all five pads per rail as feed points) | signoff_25 and its shift and BIST variants |
+| Hold buffers under 10% of cell area | 1,986 hold buffers, 2.4% of the standard-cell area | signoff_25 (`check-hold-area`) |
+| Eight scan chains balanced within 5% | checked by `make check-chains`; every chain flushes and captures with the staggered clocks on the final netlist | signoff_25 (`check-chains`, `sim-scan-final`, `sim-capture-final`) |
+| Bench catches 85% of mutants, 70% in control logic | 100% (30 of 30), 100% (20 of 20), with the probe runs as an extra bench | signoff_25 |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | signoff_25 |
+| Size about 32,000 cells | 59,101 logic cells at `MATCH_LANES` = 64, buffers and ties aside; 64,000 is the locked ceiling, not the plan | signoff_25 (size check) |
 
 The specification planned about 32,000 cells; the locked 64,000 is a ceiling
 (twice the plan), and the design measures 59,101 logic cells (58,785 at the
@@ -73,45 +74,41 @@ nominal capacitance times 1.12 and 0.88.
 
 ## Status
 
-The sign-off of record is run signoff_24. The layout chain was built at commit
-b410944 from an empty build folder (route_23); the ECO stage and everything
-after it were rebuilt at commit 5795675 in a copy of that folder, whose
-earlier stages' inputs are unchanged in content, and the sign-off steps ran at
-97900ad, which adds only a cell model and documents. The verdict was SIGNOFF
-FAIL:
+The sign-off of record is run signoff_25. Its layout chain (route_25, eco_26)
+was built from an empty build folder by the same command: synthesis to the
+scan stage at commit 9017ae4, the tree and the routes at efbfd94, the ECO and
+the final stages at 700a12b, whose differences lie only in the tree's divider
+step, the ECO and documents. The command was stopped once the GDS was
+written and started again at 34b844e, which builds the final netlist's bench
+once before the sign-off steps; it rebuilt no stage. The verdict was SIGNOFF
+FAIL on one item in the design:
 
-- slack: func setup -0.041 ns on 2 endpoints (engine 0 into the host access
-  address registers), capture setup -0.441 ns on `scan_in[6]` into a sample
-  FIFO entry's scan input, where 7 delay cells for shift hold meet the FIFO's
-  now earlier clock, and hold -0.013 ns at the fast corner in capture and
-  shift on one ring register;
-- electrical: one X1 inverter drives 330 fF against 300, on a net routed
-  around the H1/H3 stack;
-- clocks: in capture the event divider's flop stands 1.332 ns before the mean
-  of the port registers, which the tree does on purpose for func.
+- slack: func setup -0.241 ns at the slow corner on 1 of 19,028 endpoints,
+  inside the host access (`t_addr[3]` into `t_addr[1]`), through an X1 xor2
+  at 125 fF and an X1 nand4 on the final route. It is the third attempt on
+  the ECO's func setup (signoff_23 -0.799 ns, signoff_24 -0.041 ns); the next
+  step is in `signoff/pending`.
 
-Closed since signoff_18: every SRAM pin now meets its slew and capacitance
-limits, since each macro's pin cells stand within 100 um of their pins (the
-floorplan check holds it, worst 77.8 um after placement); the ring and the
-sample FIFO's entries meet the port-register bar in capture; the north supply
-pads feed the grid through straps of their own, so the drop analysis has all
-ten feed points; the ring reset weakness is fixed in the RTL; and the three
-surviving mutants are caught. Every other check passed, and so did the shift
-and BIST variants and the own checks, except `bist-final`, whose Verilator
-build stopped on a compiler bus error while the other sign-off steps ran
-beside it; run alone on the same netlist its sessions passed. The func setup
-margin of signoff_18 (+0.056 ns) is not kept: the pin cells moved the write
-and read registers of every SRAM to its pin edge, and the paths between the
-engines and T3, COV and the host access grew. `signoff run ... --release` was
-not run, since the run of record did not pass.
+The checks clocks and electrical failed in that run only on their pending
+rows, under which nothing failed any more; the rows are removed. Closed since
+signoff_24: capture port skew (the divider's flop is held within 0.8 ns of its
+group's mean; worst port register 1.180 ns against 1.2), capture setup (scan
+inputs held low around the capture pulse; +1.562 ns), the last pin over its
+limit (a third ECO session resizes such drivers on the final route), and hold
+(+0.070 ns at the fast corner). Every other check passed, and so did the shift
+and BIST variants and every own check, `bist-final` included (signoff_23 and
+signoff_24 had built its bench twice at once; it is now built once before the
+steps). The func setup margin of signoff_18 (+0.056 ns) is not kept; its
+capture recovery margin (+0.022 ns) is (+0.562 ns). `signoff run ...
+--release` was not run, since the run of record did not pass.
 
 IR drop at the typical corner, static, with every core supply pad as a feed
-point (signoff_24 and its variants):
+point (signoff_25 and its variants):
 
 | Workload | Power | Worst drop | At 1.25 times the power (limit 2%) |
 |---|---|---|---|
 | Functional burst | 85.6 mW | 0.332% (3.98 mV, VDD) | 0.415% |
-| Random-fill shift | 44.1 mW | 0.144% (1.72 mV, VDD) | 0.180% |
+| Random-fill shift | 44.1 mW | 0.147% (1.76 mV, VDD) | 0.183% |
 | BIST, all four sessions | 95.5 mW | 0.362% (4.34 mV, VDD) | 0.452% |
 
 signoff_18, with the north pads left out of the feed points, had read
@@ -120,16 +117,17 @@ the heaviest session alone was not measured.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run signoff_24 at commit 97900ad, handed over
-although it is not signed off, with the three open checks above. On its final
-netlist the scan load, capture and unload (`make sim-capture-final`), the
-chain flush, the four-state check, the netlist latency run (25 cycles, no
-dropped sample) and every BIST session (`make bist-netlist`, run alone) pass.
-`make views` on its database wrote and read back the GDS, the LEF abstract,
-the Liberty models at three corners, the netlists, the SPEF at two corners and
-an SDC per mode. `doc/integration.rst` carries the pinout and the IR and hold
-figures of the run. The release sign-off (`signoff run ... --release`) was not
-run, since the run of record did not pass.
+Release 1.0 is the layout of run signoff_25 at commit 34b844e, handed over
+although it is not signed off, with the one open item above. On its final
+netlist the scan load, capture and unload (`sim-capture-final`), the chain
+flush, the four-state check, the netlist latency run (25 cycles, no dropped
+sample) and every BIST session (`bist-final`) passed, all within that
+sign-off run. `make views` on its database wrote and read back the GDS, the
+LEF abstract, the Liberty models at three corners, the netlists, the SPEF at
+two corners and an SDC per mode. `doc/integration.rst` carries the pinout and
+the IR and hold figures of the run. The release sign-off (`signoff run ...
+--release`) was not run, since the run of record did not pass. The earlier
+release candidate, signoff_24 at commit 97900ad, had three checks open.
 
 ## Tools
 
@@ -158,10 +156,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit 9643ee1, with an empty HOME,
-passed all six steps on 4 threads at low priority beside two full builds:
-function 900 s, flow through global placement 480 s, early sign-off 108 s.
-Later commits change only records and documents.
+A run of `.ci/run` on a clean checkout of commit 34b844e, with an empty HOME,
+passed all six steps on 4 threads at low priority beside a full build:
+function 582 s, flow through global placement 552 s, early sign-off 80 s,
+SRAM input check 19 s. Later commits change only records and documents.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
