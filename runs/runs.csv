@@ -72,3 +72,4 @@ eco_25b,700a12b,electrical pass trial on eco_25 without routing (build t3e),,,,,
 route_25,efbfd94,layout chain of signoff_25 from an empty build (8 threads),-1.337,,,0,0,,"global route -3.499 before repair, -1.337 after (clk_div2 into the event counters, read with both corners loaded); detailed route 0 violations, 87 antenna nets, 0 after one round"
 eco_26,700a12b,ECO on route_25 (slow and fast sessions and the electrical pass),0.130,,,,0,,"108 chained rebuffer cells removed; func setup -0.529 before the slow repair, +0.130 after (estimates); fast hold func/capture/shift +0.057/+0.101/+0.103 (estimates); electrical pass resized _194921_ (310 fF) to inv_2 and routed again: 0 violations, 0 antenna nets"
 signoff_25,34b844e,sign-off (run of record; layout from an empty build at 9017ae4/efbfd94/700a12b),-0.241,-0.241,0.070,0,0,,"SIGNOFF FAIL on one design item: func setup -0.241 ns slow on 1 of 19,028 endpoints (host access t_addr[3] to t_addr[1]); clocks and electrical failed only on stale pending rows (capture port skew 1.180 ns, 0 of 2,198 over; no pin over a limit); hold +0.070 fast; IR 0.332/0.147/0.362%; mutants 30/30 and 20/20; every own check passed, bist-final included"
+eco_27,fb3c93d,trial: setup repair by resizing in the electrical session on eco_26's final database (build t4; change not kept),-0.225,,,,,,"no pin over a limit on the final route; func setup -0.241 before, -0.225 after (3 cells up, estimates); stopped before its route"
