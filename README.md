@@ -86,8 +86,10 @@ FAIL on one item in the design:
 - slack: func setup -0.241 ns at the slow corner on 1 of 19,028 endpoints,
   inside the host access (`t_addr[3]` into `t_addr[1]`), through an X1 xor2
   at 125 fF and an X1 nand4 on the final route. It is the third attempt on
-  the ECO's func setup (signoff_23 -0.799 ns, signoff_24 -0.041 ns); the next
-  step is in `signoff/pending`.
+  the ECO's func setup (signoff_23 -0.799 ns, signoff_24 -0.041 ns, the best
+  figure). A trial of resizing alone on the final route (eco_27) gained
+  0.016 ns on estimates and was not kept; the next step is in
+  `signoff/pending`.
 
 The checks clocks and electrical failed in that run only on their pending
 rows, under which nothing failed any more; the rows are removed. Closed since
