@@ -5,7 +5,9 @@ Sign-off on eco_26: signoff_25 (run of record)
 folder, in the chain route_25 and eco_26 (``runs/routing.rst``): synthesis to
 the scan stage at commit 9017ae4, the tree and the routes at efbfd94, the ECO
 and the final stages at 700a12b; the commits between change only the tree's
-divider step, the ECO and documents. Once the GDS was written the command was
+divider step, the ECO script, the net renaming before extraction (final stage
+and mode report), the sign-off recipe and documents, each read first by a
+stage that ran after the change. Once the GDS was written the command was
 stopped and started again at commit 34b844e, whose sign-off recipe builds the
 final netlist's bench once before the steps; it rebuilt no stage and ran every
 sign-off step. The main configuration ran for 66 minutes and wrote

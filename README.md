@@ -77,8 +77,10 @@ nominal capacitance times 1.12 and 0.88.
 The sign-off of record is run signoff_25. Its layout chain (route_25, eco_26)
 was built from an empty build folder by the same command: synthesis to the
 scan stage at commit 9017ae4, the tree and the routes at efbfd94, the ECO and
-the final stages at 700a12b, whose differences lie only in the tree's divider
-step, the ECO and documents. The command was stopped once the GDS was
+the final stages at 700a12b. Between them only the tree's divider step, the
+ECO script, the net renaming before extraction (final stage and mode report),
+the sign-off recipe and documents changed, each read first by a stage that
+ran after the change. The command was stopped once the GDS was
 written and started again at 34b844e, which builds the final netlist's bench
 once before the sign-off steps; it rebuilt no stage. The verdict was SIGNOFF
 FAIL on one item in the design:
