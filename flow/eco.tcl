@@ -462,6 +462,166 @@ proc event_port_delays {} {
   }
 }
 
+# Delay cells on the paths that stay under the setup margin
+# The hold repairs before the detailed route size their delay cells on the clock arrivals of
+# the global route. In run signoff_27 the last func path under the margin (-0.013 ns slow,
+# u_history.write_macro[1] into g_mem[9].u_sram.a_din_q[12]) carried eight of them, 4.56 of
+# its 7.68 ns, and the final session found no stage to mend. The final session lists each
+# delay cell on such a path with the next smaller one of its family and the slow-corner gain
+# that the swap gives the endpoint, timed by swapping the cell and back on the extracted
+# wires. The hold session takes a swap only where the cell's own hold slack at the fast corner
+# stays at 0.04 ns or more in every mode (probe swap_36: hold65116 from sd3 to sd2 gave func
+# setup +0.156 ns slow and func hold +0.117 ns fast).
+set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc delay_cell_candidates {margin out} {
+  global delay_steps
+  # Paths and their cells are read first: a swapped cell invalidates the paths' points
+  set listed {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$pin eq ""} continue
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      set step [lsearch $delay_steps $cell]
+      if {$step < 0 || $step + 1 >= [llength $delay_steps] || [string match event_delay* $name]
+          || $name in $cells} continue
+      lappend cells $name $cell
+    }
+    lappend listed [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+  }
+  set count 0
+  foreach entry $listed {
+    lassign $entry endpoint slack cells
+    set endpin [get_pins [escaped $endpoint]]
+    foreach {name cell} $cells {
+      set inst [get_cells [escaped $name]]
+      set smaller [lindex $delay_steps [expr {[lsearch $delay_steps $cell] + 1}]]
+      set before [get_property $endpin slack_max]
+      replace_cell $inst [lindex [get_lib_cells $smaller] 0]
+      set after [get_property $endpin slack_max]
+      replace_cell $inst [lindex [get_lib_cells $cell] 0]
+      if {abs([get_property $endpin slack_max] - $before) > 1e-4} {
+        error "flow: $endpoint reads [get_property $endpin slack_max] ns once $name is back to $cell, $before ns before"
+      }
+      puts $out [format "%s\t%.4f\t%s\t%s\t%s\t%.4f" $endpoint [expr {$margin - $slack}] $name $cell $smaller \
+        [expr {$after - $before}]]
+      puts [format "flow: %s at %.3f ns: %s from %s to %s gains %.3f ns" $endpoint $slack $name $cell $smaller \
+        [expr {$after - $before}]]
+      incr count
+    }
+  }
+  return $count
+}
+# Hold slack of the paths through a cell's output, at the loaded (fast) corner
+proc output_hold {name} {
+  set pins [get_pins -of_objects [get_cells [escaped $name]] -filter "direction == output"]
+  if {[llength $pins] != 1} {
+    error "flow: $name has [llength $pins] output pins"
+  }
+  set slack [get_property [lindex $pins 0] slack_min]
+  if {![string is double -strict $slack]} {
+    error "flow: no hold slack at the output of $name: '$slack'"
+  }
+  return $slack
+}
+# Swaps from the final session's list, in the hold session: each endpoint takes its largest
+# gains first until they cover what it needs; a swap stays only if the cell's hold slack is
+# 0.04 ns or more in func, capture and shift. At most three passes, since a swap that capture or
+# shift turns down leaves its endpoint to the next candidate.
+proc apply_delay_swaps {rows} {
+  global block summary
+  set floor 0.04
+  set needed [dict create]
+  set candidates [dict create]
+  foreach row $rows {
+    lassign $row endpoint need name from to gain
+    dict set needed $endpoint $need
+    dict lappend candidates $endpoint [list $gain $name $from $to]
+  }
+  set accepted [dict create]
+  set rejected [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    enter_mode func
+    set new {}
+    dict for {endpoint list} $candidates {
+      set gained 0.0
+      foreach candidate $list {
+        lassign $candidate gain name
+        if {[dict exists $accepted $name]} {
+          set gained [expr {$gained + $gain}]
+        }
+      }
+      foreach candidate [lsort -real -decreasing -index 0 $list] {
+        if {$gained >= [dict get $needed $endpoint]} break
+        lassign $candidate gain name from to
+        if {[dict exists $accepted $name] || [dict exists $rejected $name]} continue
+        set inst [get_cells [escaped $name]]
+        if {[get_property $inst ref_name] ne $from} {
+          error "flow: $name is [get_property $inst ref_name], the list has $from"
+        }
+        replace_cell $inst [lindex [get_lib_cells $to] 0]
+        set hold [output_hold $name]
+        if {$hold < $floor} {
+          replace_cell $inst [lindex [get_lib_cells $from] 0]
+          dict set rejected $name func
+          puts [format "flow: %s stays %s: func hold %.3f ns fast with %s" $name $from $hold $to]
+          continue
+        }
+        dict set accepted $name [list $from $to]
+        lappend new $name
+        set gained [expr {$gained + $gain}]
+        puts [format "flow: %s from %s to %s for %s (%.3f ns slow): func hold %.3f ns fast" \
+          $name $from $to $endpoint $gain $hold]
+      }
+    }
+    if {![llength $new]} break
+    set reverted 0
+    foreach mode {capture shift} {
+      enter_mode $mode
+      foreach name $new {
+        if {![dict exists $accepted $name]} continue
+        set hold [output_hold $name]
+        if {$hold < $floor} {
+          lassign [dict get $accepted $name] from to
+          replace_cell [get_cells [escaped $name]] [lindex [get_lib_cells $from] 0]
+          dict unset accepted $name
+          dict set rejected $name $mode
+          incr reverted
+          puts [format "flow: %s back to %s: %s hold %.3f ns fast with %s" $name $from $mode $hold $to]
+        } else {
+          puts [format "flow: %s: %s hold %.3f ns fast" $name $mode $hold]
+        }
+      }
+    }
+    if {!$reverted} break
+  }
+  set short 0
+  dict for {endpoint list} $candidates {
+    set gained 0.0
+    foreach candidate $list {
+      lassign $candidate gain name
+      if {[dict exists $accepted $name]} {
+        set gained [expr {$gained + $gain}]
+      }
+    }
+    if {$gained < [dict get $needed $endpoint]} {
+      incr short
+      puts [format "flow: %s: swaps give %.3f of the %.3f ns it needs" $endpoint $gained [dict get $needed $endpoint]]
+    }
+  }
+  puts $summary "delay_swaps_applied [dict size $accepted]"
+  puts $summary "delay_swaps_rejected [dict size $rejected]"
+  puts $summary "delay_swap_endpoints_short $short"
+  return [dict size $accepted]
+}
+
 if {$eco_pass eq "final"} {
   global_route -start_incremental -allow_congestion
   # Limits of every mode: test_mode free, as in repair.tcl
@@ -601,7 +761,43 @@ if {$eco_pass eq "final"} {
     puts $summary "setup_round${round}_fixes $resized $repeaters"
     route_changes setup_round$round
   }
+  # The list for the hold session, empty when setup meets the margin
+  set out [open $build/$eco_output.delay_swaps.tsv w]
+  puts $out "# endpoint, slack needed (ns), delay cell, its cell, the smaller cell, slow gain (ns); flow/eco.tcl, final session"
+  set offered 0
+  if {$slack < $margin} {
+    foreach mode {func capture} {
+      enter_mode $mode
+      incr offered [delay_cell_candidates $margin $out]
+    }
+  }
+  close $out
+  puts $summary "delay_swaps_offered $offered"
+  puts "flow: $offered delay-cell swaps offered to the hold session"
 } elseif {$eco_pass eq "hold"} {
+  # Delay-cell swaps that the final session offers
+  set list_file $build/$eco_input.delay_swaps.tsv
+  if {![file exists $list_file]} {
+    error "flow: the final session's list $list_file is missing"
+  }
+  set rows {}
+  set in [open $list_file]
+  foreach line [split [read $in] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set row [split $line "\t"]
+    if {[llength $row] != 6 || ![string is double -strict [lindex $row 1]] || ![string is double -strict [lindex $row 5]]} {
+      error "flow: unparsed line in $list_file: $line"
+    }
+    lappend rows $row
+  }
+  close $in
+  puts $summary "delay_swaps_listed [llength $rows]"
+  if {[llength $rows]} {
+    global_route -start_incremental -allow_congestion
+    apply_delay_swaps $rows
+    route_changes delay_swaps
+  }
+
   # Hold at the fast corner in every mode on the final wires
   # A mode under 10 ps gets a repair to 40 ps. Rounds repeat while a mode misses and the worst
   # slack improves, at most three times. In trial eco_30 the fast session's route took hold
