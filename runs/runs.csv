@@ -94,3 +94,4 @@ route_27,56f3f28,layout chain of signoff_27 from an empty build (14 threads),-1.
 eco_36,56f3f28,ECO of signoff_27,-0.013,,0.089,,0,,"slow: 91 rebuffers removed, func -1.942 extracted to +0.035 estimated; fast: hold +0.117 func and +0.088 capture and shift, nothing to repair, 300 wires changed; final: func -0.328, -0.052, -0.013 in rounds 1 to 3 (11 repeaters, 2 resized), stopped with no stage to mend on a path through eight delay cells; hold session +0.098/+0.089/+0.089, nothing to repair"
 signoff_27,56f3f28,sign-off (clean run from an empty build; every stage and the sign-off at one commit),-0.013,-0.013,,0,0,,"no verdict: the main run was stopped by the machine running out of memory with the release run and make views beside it; judged before that: slack failed (func setup -0.01259 slow on 1 of 19,030 endpoints), gatesim failed (BIST netlist test without a verdict in 20 min under load), clocks passed (capture port skew closed) and 20 other checks passed; rtl, mutants, power, lvs, ir, drc, goals and faults not judged; own steps passed"
 swap_36,56f3f28,probe: one delay cell on eco_36's failing path taken one size down (no route),0.156,,0.117,,,,"hold65116 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1: func setup +0.156 slow, func hold +0.117 fast on the same extracted wires; capture and shift hold not timed"
+swap_37,7c91f63,trial: the final and hold ECO sessions again on eco_36's final database with the delay-cell swaps (8 threads),0.096,,0.089,,0,,"final session: func -0.013 slow, nothing to mend, 7 swaps listed (gains +0.096 to +0.320); hold session took hold64192 sd3 to sd2 (own hold +0.999 fast in func, capture and shift), 2 nets routed, 0 violations; hold +0.098/+0.089/+0.089 fast; a slow session after it read func +0.096, capture +0.436"
