@@ -95,3 +95,6 @@ eco_36,56f3f28,ECO of signoff_27,-0.013,,0.089,,0,,"slow: 91 rebuffers removed, 
 signoff_27,56f3f28,sign-off (clean run from an empty build; every stage and the sign-off at one commit),-0.013,-0.013,,0,0,,"no verdict: the main run was stopped by the machine running out of memory with the release run and make views beside it; judged before that: slack failed (func setup -0.01259 slow on 1 of 19,030 endpoints), gatesim failed (BIST netlist test without a verdict in 20 min under load), clocks passed (capture port skew closed) and 20 other checks passed; rtl, mutants, power, lvs, ir, drc, goals and faults not judged; own steps passed"
 swap_36,56f3f28,probe: one delay cell on eco_36's failing path taken one size down (no route),0.156,,0.117,,,,"hold65116 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1: func setup +0.156 slow, func hold +0.117 fast on the same extracted wires; capture and shift hold not timed"
 swap_37,7c91f63,trial: the final and hold ECO sessions again on eco_36's final database with the delay-cell swaps (8 threads),0.096,,0.089,,0,,"final session: func -0.013 slow, nothing to mend, 7 swaps listed (gains +0.096 to +0.320); hold session took hold64192 sd3 to sd2 (own hold +0.999 fast in func, capture and shift), 2 nets routed, 0 violations; hold +0.098/+0.089/+0.089 fast; a slow session after it read func +0.096, capture +0.436"
+route_28,7c91f63,layout chain of signoff_28 from an empty build (14 threads),-1.060,,0.150,0,0,,"same as route_27 figure for figure (no input of these stages changed): global route func -4.017 before repair, -1.060 after; hold session +0.150 fast; GRT-0183, every net again, clock nets first; detailed route 0 violations, 253 antenna nets to 0 in two rounds"
+eco_37,7c91f63,ECO of signoff_28,0.096,,0.089,,0,,"slow, fast and final sessions as eco_36 (final: -0.328, -0.052, -0.013 in rounds 1 to 3, no stage to mend); final session listed 7 delay-cell swaps; hold session took hold64192 sd3 to sd2 (own hold +0.999 fast in every mode), 2 nets routed, 0 violations; hold +0.098/+0.089/+0.089 fast"
+signoff_28,7c91f63,sign-off (clean run from an empty build; every stage and the sign-off at one commit),0.096,0,0.089,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.096 slow (write_macro[1] into g_mem[9] a_din_q[11]), capture +1.399, shift +1.646; hold +0.089 fast (capture, shift); capture port skew 0.996 ns; IR 0.332% at 86.2 mW; shift and BIST variants and every own step passed"

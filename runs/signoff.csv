@@ -7,16 +7,16 @@ cocoon-main,bench_dropped_samples,0
 cocoon-main,bench_shift_end_ns,41236
 cocoon-main,bench_shift_start_ns,1229
 cocoon-main,bench_trigger_latency_cycles,25
-cocoon-main,cell_area_um2,1.36898e+06
+cocoon-main,cell_area_um2,1.37845e+06
 cocoon-main,core_area_um2,5.4523e+06
 cocoon-main,die_area_um2,9.50208e+06
-cocoon-main,excepted_endpoints,1931
+cocoon-main,excepted_endpoints,1935
 cocoon-main,exceptions,17
-cocoon-main,hold_slack_ns,0.052313
+cocoon-main,hold_slack_ns,0.088946
 cocoon-main,max_delays_ns,8.51
 cocoon-main,period_ns,8.51
-cocoon-main,power_mw,85.5978
-cocoon-main,setup_slack_ns,-0.241106
+cocoon-main,power_mw,86.1502
+cocoon-main,setup_slack_ns,0.09637
 cocoon-main,synth_cells,67494
-cocoon-main,timed_endpoints,57873
-cocoon-main,wire_length_um,7.31026e+06
+cocoon-main,timed_endpoints,57875
+cocoon-main,wire_length_um,7.28744e+06

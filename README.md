@@ -11,27 +11,21 @@ ring. The design is built flat as one level, `cocoon`.
 
 ![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed route of run route_27 (`runs/routing.rst`), the
-layout chain of sign-off run signoff_27, with the template
+The picture is the detailed route of run route_28 (`runs/routing.rst`), the
+layout chain of sign-off run signoff_28, with the template
 macros on the north and south core edges and the two engine bands between
 them. In the middle, H0/H2 stand on the west edge, COV/COEF on the east edge
 and H1/H3 halfway between, which leaves two passages between the bands; each
 north middle macro stands 3 um above the one below it. The picture shows cells
 and macros; the flow's picture draws no wires at chip scale.
 
-**The chip is not signed off.** The latest clean run, signoff_27 (every
-stage at commit 56f3f28, `runs/signoff.rst`), closed signoff_26's capture
-port skew (the hold session's last route now takes the clock nets first, so
-clock trunks no longer go round the middle macro rows) and its func setup
-cause (hold repair with the slow corner as a setup guard). It missed func
-setup by 0.013 ns on one endpoint of 19,030, through delay cells from the hold
-repairs before the detailed route. Its sign-off was stopped by the machine
-running out of memory, with the release run and the views beside it, before
-rtl, mutants, power, lvs, ir, drc, goals and faults were judged; gatesim's
-BIST netlist test gave no verdict in that load. `signoff/pending` gives the
-open items and their next steps. No release has been made; the layout of
-signoff_25 at commit 34b844e stays the release candidate with its views
-(see "Release candidate" below), since signoff_27 has no complete sign-off.
+**Release 1.0 is the layout of run signoff_28 at commit 7c91f63.** That run
+built every stage from an empty build folder at that commit and ended in
+SIGNOFF PASS in func, capture and shift, with the shift and BIST power
+variants and every own check passing and `signoff/pending` empty
+(`runs/signoff.rst`). The release configuration (`signoff run signoff/cocoon.toml --release`)
+was started on that run's databases after the main run; `runs/signoff.rst`
+gives its verdict.
 
 ## RTL freeze
 
@@ -45,26 +39,27 @@ of the bench check it in every core cycle of the transfer.
 
 ## Targets and results
 
-Unless a row says otherwise, figures come from sign-off run signoff_25:
-`make THREADS=8 SIGNOFF_JOBS=4 RECORD=--record signoff` from an empty build
-folder, with the sign-off steps at commit 34b844e (`runs/signoff.rst`).
+Unless a row says otherwise, figures come from sign-off run signoff_28:
+`make THREADS=14 SIGNOFF_JOBS=4 RECORD=--record signoff` from an empty build
+folder, every stage and the sign-off steps at commit 7c91f63
+(`runs/signoff.rst`).
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Trigger latency at most 48 core cycles, uncontended | 25 cycles on the RTL and 25 on the final netlist | signoff_25 (bench and `latency-final`) |
-| No dropped sample in the sustained workload | 0 dropped, RTL and final netlist | signoff_25 (bench and `latency-final`) |
-| Setup clean at the slow corner, 117.5 MHz | **not met** on 1 endpoint: func -0.241 ns (host access `t_addr[3]` into `t_addr[1]`); capture +1.562 ns, capture recovery +0.562 ns, shift +1.539 ns; func typ/fast +1.645/+2.275 ns | signoff_25 |
-| Hold clean at both corners, every mode | met: worst +0.070 ns (fast, func and capture), shift +0.105 ns | signoff_25 |
-| Slew, capacitance and fanout within limits | met; no SRAM pin over (8 in signoff_18) | signoff_25 |
-| Port registers within 1.2 ns of the mean (3% of capture's 40 ns) | met: capture 1.180 ns at the slow corner (0 of 2,198 over; 129 over in signoff_18), func clk 0.160 ns, shift 0.790 ns | signoff_25 |
-| No routing overflow or violation | 0 tracks of overflow; 0 detailed-route violations after the route and each ECO session; 0 antenna nets | route_25, eco_26, signoff_25 |
-| Die and core | die 3.920 x 2.424 mm (9,502,080 um2, the goal); core 52.1% at the floorplan, 58.0% after the tree, repairs and ECO | signoff_25, `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | met, see "Status" (all five pads per rail as feed points) | signoff_25 and its shift and BIST variants |
-| Hold buffers under 10% of cell area | 1,986 hold buffers, 2.4% of the standard-cell area | signoff_25 (`check-hold-area`) |
-| Eight scan chains balanced within 5% | checked by `make check-chains`; every chain flushes and captures with the staggered clocks on the final netlist | signoff_25 (`check-chains`, `sim-scan-final`, `sim-capture-final`) |
-| Bench catches 85% of mutants, 70% in control logic | 100% (30 of 30), 100% (20 of 20), with the probe runs as an extra bench | signoff_25 |
-| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | signoff_25 |
-| Size about 32,000 cells | 59,101 logic cells at `MATCH_LANES` = 64, buffers and ties aside; 64,000 is the locked ceiling, not the plan | signoff_25 (size check) |
+| Trigger latency at most 48 core cycles, uncontended | 25 cycles on the RTL and 25 on the final netlist | signoff_28 (bench and `latency-final`) |
+| No dropped sample in the sustained workload | 0 dropped, RTL and final netlist | signoff_28 (bench and `latency-final`) |
+| Setup clean at the slow corner, 117.5 MHz | met: func +0.096 ns (`u_history.write_macro[1]` into `g_mem[9].u_sram.a_din_q[11]`); capture +1.399 ns, capture recovery +0.436 ns, shift +1.646 ns; func typ/fast +1.421/+2.094 ns | signoff_28 |
+| Hold clean at both corners, every mode | met: worst +0.089 ns (fast, capture and shift), func +0.117 ns on registers and +0.098 ns on outputs | signoff_28 |
+| Slew, capacitance and fanout within limits | met: 0 pins over in 28 of 28 items | signoff_28 |
+| Port registers within 1.2 ns of the mean (3% of capture's 40 ns) | met: capture 0.996 ns at the slow corner (0 over), func clk 0.103 ns, ring_clk 0.173 ns, shift 0.681 ns | signoff_28 |
+| No routing overflow or violation | 0 tracks of overflow; 0 detailed-route violations after the route and each ECO session; 0 antenna nets | route_28, eco_37, signoff_28 |
+| Die and core | die 3.920 x 2.424 mm (9,502,080 um2, the goal); core 52.1% at the floorplan, 58.0% after the tree, repairs and ECO in signoff_25 (not measured again) | signoff_28 (goals), signoff_25, `make check-floorplan` |
+| Static IR at most 2% per rail at 1.25 times the power | met: at most 0.452% (BIST, VDD), see "Status" (all five pads per rail as feed points) | signoff_28 and its shift and BIST variants |
+| Hold buffers under 10% of cell area | 2,307 hold buffers, 2.8% of the standard-cell area | signoff_28 (`check-hold-area`) |
+| Eight scan chains balanced within 5% | checked by `make check-chains`; every chain flushes and captures with the staggered clocks on the final netlist | signoff_28 (`check-chains`, `sim-scan-final`, `sim-capture-final`) |
+| Bench catches 85% of mutants, 70% in control logic | 100% (30 of 30), 100% (20 of 20), with the probe runs as an extra bench | signoff_28 |
+| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | signoff_28 |
+| Size about 32,000 cells | 59,101 logic cells at `MATCH_LANES` = 64, buffers and ties aside; 64,000 is the locked ceiling, not the plan | signoff_28 (size check) |
 
 The specification planned about 32,000 cells; the locked 64,000 is a ceiling
 (twice the plan), and the design measures 59,101 logic cells (58,785 at the
@@ -81,115 +76,61 @@ nominal capacitance times 1.12 and 0.88.
 
 ## Status
 
-Run signoff_26 (`make THREADS=10 SIGNOFF_JOBS=4 RECORD=--record signoff`
-from an empty build folder, every stage at commit 6dfc47a, chain route_26 and
-eco_34 in `runs/routing.rst`) is the first with these changes:
+Run signoff_28 signed the chip off. Its chain (route_28 and eco_37 in
+`runs/routing.rst`) brings together the closure work since signoff_25, the
+earlier release candidate, whose func setup missed by 0.241 ns:
 
 - The ECO routes only the nets of cells that it added, resized or moved; every
-  other net keeps its wires (1,059 nets changed in the fast session, where
-  earlier sessions laid all 8.9 m of wire again). Extraction runs on a copy in
-  a session of its own, since it rewrites the wires it reads and the router
-  then stopped on them (DRT-1010, the old reason for full routes).
-- Two final sessions time the final wires: slew, capacitance and func and
-  capture setup at the slow corner in rounds of fixes, routes and extraction,
-  then hold at the fast corner in every mode.
-- Setup is repaired with the slow corner alone at the tree and the global
-  route, with the clk and clk_div2 crossings in.
+  other net keeps its wires. Extraction runs on a copy in a session of its
+  own, since it rewrites the wires it reads.
+- Every repair stage times setup at the slow corner and hold at the fast
+  corner, with the clk and clk_div2 crossings in; the hold repairs load the
+  slow corner as a setup guard (commit a768982).
 - Estimates take layer values fitted to route_25's extraction
   (`runs/rc_fit.rst`), in place of the platform's capacitance times 1.5.
+- Two final ECO sessions time the final wires: slew, capacitance and func and
+  capture setup at the slow corner in rounds of fixes, routes and extraction,
+  then hold at the fast corner in every mode.
+- The hold session's last global route takes the clock nets first, so clock
+  trunks no longer go round the middle macro rows (signoff_26 had missed
+  capture port skew by 0.282 ns that way; probes grt_29 to grt_31).
+- The final session lists the delay cells on a path still under its setup
+  margin, and the hold session takes the next smaller delay cell where the
+  cell's fast-corner hold stays at 0.04 ns or more in every mode (commit
+  7c91f63). signoff_27, at commit 56f3f28, had missed func setup by 0.013 ns
+  through eight delay cells that the hold repairs before the detailed route
+  had sized on the global route's clock arrivals; in signoff_28 one of them,
+  `hold64192`, went from `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd2_1`.
 
-On signoff_25's own databases the final session took the failing path from
--0.315 ns to +0.109 ns on the ECO's extraction (trial eco_31). In signoff_26,
-however, the ECO's fast session repaired hold with the fast corner alone and
-put three delay cells (2.4 ns at the slow corner) on the whitening unit's
-product_first to vec_data path. The final session read -1.512 ns there and
-stopped at -1.286 ns, since it adds drive and cannot take delay out. The fast
-session and the global route's hold session now also load the slow corner as
-a setup guard (commit a768982); on signoff_26's slow-session database the
-final session then read -0.545, +0.003 and +0.070 ns in rounds 1 to 3 (trial
-eco_35), against -1.512, -1.354 and -1.286 ns, on an extraction that read
-signoff_26's wires exactly as sign-off did. No clean run with that fix has been
-made. The RTL was not changed: a copy of the host access address register for
-each engine would only move where signoff_25's failing loop starts, and the
-final session cleared that path by more than 0.1 ns on the final wires.
-
-Sign-off of signoff_26 failed on slack (func setup -1.286 ns on 15 endpoints)
-and on clocks: capture port skew 1.482 ns against 1.2 at the slow corner, 60
-ring registers over. The tree was route_25's to the picosecond, so the ring
-registers' lateness comes from the routes after it: the global route took a
-clock trunk round the middle macro rows (0.504 pF against 0.120 pF in
-signoff_25), as every global route did with some trunks while the clock nets
-shared its pass with the other nets. The hold session's last route now routes
-the clock nets first (`runs/routing.rst`, probes grt_29 to grt_31).
-Every other check passed, as did the shift and BIST variants and every own
-check. The figures are in `runs/signoff.rst`. Run signoff_27 then closed the
-port skew and missed func setup by 0.013 ns (see the top of this page);
-`signoff/pending` lists what is open.
-
-The best layout is still signoff_25's, described below, and the targets table
-above gives its figures. The sign-off of record for those figures is run
-signoff_25. Its layout chain (route_25, eco_26)
-was built from an empty build folder by the same command: synthesis to the
-scan stage at commit 9017ae4, the tree and the routes at efbfd94, the ECO and
-the final stages at 700a12b. Between them only the tree's divider step, the
-ECO script, the net renaming before extraction (final stage and mode report),
-the sign-off recipe and documents changed, each read first by a stage that
-ran after the change. The command was stopped once the GDS was
-written and started again at 34b844e, which builds the final netlist's bench
-once before the sign-off steps; it rebuilt no stage. The verdict was SIGNOFF
-FAIL on one item in the design:
-
-- slack: func setup -0.241 ns at the slow corner on 1 of 19,028 endpoints,
-  inside the host access (`t_addr[3]` into `t_addr[1]`), through an X1 xor2
-  at 125 fF and an X1 nand4 on the final route. It is the third attempt on
-  the ECO's func setup (signoff_23 -0.799 ns, signoff_24 -0.041 ns, the best
-  figure). A trial of resizing alone on the final route (eco_27) gained
-  0.016 ns on estimates and was not kept; the next step is in
-  `signoff/pending`.
-
-The checks clocks and electrical failed in that run only on their pending
-rows, under which nothing failed any more; the rows are removed. Closed since
-signoff_24: capture port skew (the divider's flop is held within 0.8 ns of its
-group's mean; worst port register 1.180 ns against 1.2), capture setup (scan
-inputs held low around the capture pulse; +1.562 ns), the last pin over its
-limit (a third ECO session resizes such drivers on the final route), and hold
-(+0.070 ns at the fast corner). Every other check passed, and so did the shift
-and BIST variants and every own check, `bist-final` included (signoff_23 and
-signoff_24 had built its bench twice at once; it is now built once before the
-steps). The func setup margin of signoff_18 (+0.056 ns) is not kept; its
-capture recovery margin (+0.022 ns) is (+0.562 ns). `signoff run ...
---release` was not run, since the run of record did not pass.
+The RTL was not changed: the host access path that failed in signoff_25 reads
++0.16 ns in trial swap_37 and is not the worst, and the worst func path
+(+0.096 ns) runs from the history unit into an SRAM's write data register,
+which a copy of the host access register per engine would not touch. The
+func setup margin is thin; the next path in func, `t_addr[1]` inside the
+host access, is the one such a copy would move.
 
 IR drop at the typical corner, static, with every core supply pad as a feed
-point (signoff_25 and its variants):
+point (signoff_28 and its variants):
 
 | Workload | Power | Worst drop | At 1.25 times the power (limit 2%) |
 |---|---|---|---|
-| Functional burst | 85.6 mW | 0.332% (3.98 mV, VDD) | 0.415% |
-| Random-fill shift | 44.1 mW | 0.147% (1.76 mV, VDD) | 0.183% |
-| BIST, all four sessions | 95.5 mW | 0.362% (4.34 mV, VDD) | 0.452% |
+| Functional burst | 86.2 mW | 0.332% (3.98 mV, VDD) | 0.415% |
+| Random-fill shift | 44.3 mW | 0.143% (1.71 mV, VDD) | 0.178% |
+| BIST, all four sessions | 96.1 mW | 0.361% (4.34 mV, VDD) | 0.452% |
 
-signoff_18, with the north pads left out of the feed points, had read
-0.472%, 0.201% and 0.517%. The BIST row covers the run of all four sessions;
-the heaviest session alone was not measured.
+The BIST row covers the run of all four sessions; the heaviest session alone
+was not measured. The figures of the runs before (signoff_18 to signoff_27),
+with what each tried and missed, are in `runs/signoff.rst`.
 
-## Release candidate
+## Release 1.0
 
-No release has been made. Release 1.0 needs a run of record that ends in
-SIGNOFF PASS, followed by `signoff run ... --release`, and no run has passed
-yet.
-
-The layout of run signoff_25 at commit 34b844e is the current release
-candidate. It is handed over for integration with its one open item, func
-setup at -0.241 ns on one endpoint. On its final netlist the scan load,
-capture and unload (`sim-capture-final`), the chain flush, the four-state
-check, the netlist latency run (25 cycles, no dropped sample) and every BIST
-session (`bist-final`) passed, all within that sign-off run. `make views` on
-its database wrote and read back the GDS, the LEF abstract, the Liberty models
-at three corners, the netlists, the SPEF at two corners and an SDC per mode.
-`doc/integration.rst` carries the pinout and the IR and hold figures of that
-run. The earlier candidate, signoff_24 at commit 97900ad, had three checks
-open.
+Release 1.0 is the layout of run signoff_28 at commit 7c91f63: the GDS, the
+database and the netlists that `make` builds from an empty build folder at
+that commit with `THREADS=14`. The pinout (`doc/pinout.rst`) and the IR and
+hold tables (`doc/handoff_figures.rst`) are generated from that run's final
+database and sign-off output, and `doc/integration.rst` carries them. The
+layout of run signoff_25 at commit 34b844e, the earlier release candidate,
+is superseded.
 
 ## Tools
 
@@ -218,10 +159,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit 34b844e, with an empty HOME,
-passed all six steps on 4 threads at low priority beside a full build:
-function 582 s, flow through global placement 552 s, early sign-off 80 s,
-SRAM input check 19 s. Later commits change only records and documents.
+A run of `.ci/run` on a clean checkout of commit 43bf536, with an empty HOME,
+passed all six steps on 2 threads at low priority beside the full build of
+signoff_28: function 1,864 s, flow through global placement 598 s, early
+sign-off 172 s, SRAM input check 19 s. Later commits change only records and
+documents.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
