@@ -804,7 +804,7 @@ The specification's limit is a static drop of at most 2% per rail at 1.25 times
 the power of each workload. Static drop is linear in current, so the limit at
 the measured power is 2% / 1.25 = 1.6%, which is 19.2 mV at the typical 1.2 V.
 It is read at the typical corner with the supply pads as sources, for three
-workloads. The figures below are from sign-off run signoff_25.
+workloads. The figures below are from sign-off run signoff_28.
 
 .. list-table::
    :header-rows: 1
@@ -814,14 +814,14 @@ workloads. The figures below are from sign-off run signoff_25.
      - Power
      - Worst drop per rail
    * - Functional burst (every group at its refractory limit, updates running)
-     - 85.6 mW
+     - 86.2 mW
      - 0.332% (3.98 mV)
    * - Random-fill shift
-     - 44.1 mW
-     - 0.147% (1.76 mV)
+     - 44.3 mW
+     - 0.143% (1.71 mV)
    * - BIST, all four sessions (bounds the heaviest session)
-     - 95.5 mW
-     - 0.362% (4.34 mV)
+     - 96.1 mW
+     - 0.361% (4.34 mV)
 
 The chip is flat, so the whole budget belongs to this one level.
 
