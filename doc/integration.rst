@@ -24,7 +24,8 @@ folder of another build's final database, so that you can make views of it
 without rebuilding it. On the database of run signoff_18 the target took 7 min
 25 s and 7 min 40 s in two runs with two threads, and every read-back passed;
 on the databases of runs signoff_24 and signoff_25 every view was written and
-read back too.
+read back too, and on the database of run signoff_28 (release 1.0) the
+target wrote and read back every view in 10 min 17 s with three threads.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +82,10 @@ The models, the parasitics and the constraints give the timing that sign-off
 reads. With the views, func mode at the slow corner has a worst setup slack of
 +0.056 ns and a worst hold slack of +0.186 ns, and at the fast corner a worst
 hold slack of +0.046 ns on the views of run signoff_18, the figures of its
-sign-off. On the views of run signoff_25 the read-back timed func at the slow
-corner with a worst setup slack of -0.241 ns, on the endpoint and with the
-slack that its sign-off reports. The models show each clocked input's setup
+sign-off. On the views of run signoff_28 the read-back timed func at the slow
+corner with a worst setup slack of +0.096 ns (``g_mem[9].u_sram.a_din_q[11]``),
+capture +0.436 ns (recovery) and shift +1.646 ns, on the endpoints and with the
+slacks that its sign-off reports. The models show each clocked input's setup
 and hold and each clock's insertion delay. Time the
 outputs from the netlist, the parasitics and the constraints, as described
 under Known limitations. ``make views-fault`` cuts a copy of the abstract and
