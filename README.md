@@ -23,9 +23,10 @@ and macros; the flow's picture draws no wires at chip scale.
 built every stage from an empty build folder at that commit and ended in
 SIGNOFF PASS in func, capture and shift, with the shift and BIST power
 variants and every own check passing and `signoff/pending` empty
-(`runs/signoff.rst`). The release configuration (`signoff run signoff/cocoon.toml --release`)
-was started on that run's databases after the main run; `runs/signoff.rst`
-gives its verdict.
+(`runs/signoff.rst`). The release run, `signoff run signoff/cocoon.toml --release` on that run's
+output after the main run, also ended in SIGNOFF PASS (31 checks passed,
+record 23 of 23 figures equal to `runs/signoff.csv`; frozen, rebuilt and
+levels not applicable).
 
 ## RTL freeze
 
