@@ -164,7 +164,8 @@ edge of 1.0 ns at the pad.
      - Forwarded with the samples, one word per cycle. The chip captures on
        the falling edge, 65.1 ns after the rising edge, and the data may
        change until 55 ns after the rising edge, so the duty cycle sets the
-       margin of the capture.
+       margin of the capture. It may pause between words, and it may stop
+       while smp_rst_n is low.
    * - ring_clk
      - 10 MHz
      - 50%
@@ -384,6 +385,9 @@ sections Control ring and BIST control.
    access after it ``bist_start`` = 0.
 #. Poll STATUS until ``bist_done`` is 1. ``bist_fail`` is 1 if any controller
    failed, and the ``done`` and ``fail`` bits of each ``Bn`` name the macro.
+   They hold the result of that controller's own last run, so a controller
+   that this run did not enable still shows its earlier result, and an
+   enabled one shows its earlier result until its session starts.
 
 The sample port closes for the run. It would open again after the run if
 ``run`` were 1, so keep ``run`` at 0 until you have loaded the tested macros

@@ -40,7 +40,8 @@ the setup time that the chip leaves to the receiver before the next edge.
      - in
      - south
      - 
-     - 7.68 MHz (130.2 ns), forwarded with the samples
+     - 7.68 MHz (130.2 ns), forwarded with the samples. It may pause between
+       words, and it may stop while smp_rst_n is low.
    * - smp_frame
      - in
      - south
@@ -66,7 +67,8 @@ the setup time that the chip leaves to the receiver before the next edge.
      - out
      - south
      - 
-     - clk_div2 forwarded (58.75 MHz), 5 pF load
+     - clk_div2 forwarded (58.75 MHz), 5 pF load. Held low while the core is
+       in reset.
    * - evt_valid
      - out
      - south
@@ -91,7 +93,8 @@ the setup time that the chip leaves to the receiver before the next edge.
      - in
      - east
      - async
-     - Low for at least 200 ns. Resets the ring.
+     - Low for at least 200 ns. Resets the ring. Keep ``ring_cs`` at 0 until
+       the third rising edge of ring_clk after it rises (see Access protocol).
    * - ring_cs
      - in
      - east
@@ -150,6 +153,8 @@ next one with ``smp_frame`` = 1, and that frame is frame 0. Words after channel
 255 are discarded until the next ``smp_frame``. A word with ``smp_frame`` = 1 in
 the middle of a frame, for example after a lost word, starts the count again at
 channel 0. The group that was cut short then gets no vector in that frame.
+How that frame counts toward the group's refractory period and the timing of
+its snippet, and what a snippet whose window covers it contains, are free.
 Whenever the port closes, the frame in progress is discarded (see the restart
 of the sample port in the specification).
 
@@ -218,6 +223,16 @@ edges of ring_clk, the update edge included. The configuration transfer and the
 status snapshot need that time, and a capture that comes sooner loads the
 snapshot of the access before. An access of the reset path then takes 223
 ring_clk cycles (22.3 us), ``L`` + 5 in general.
+
+The ring leaves reset through a two-flop synchronizer. It ignores ``ring_cs``
+while ring_rst_n is low and at the first two rising edges of ring_clk after
+ring_rst_n rises, or the first three when the rise falls inside an edge's setup
+time. An access whose capture falls on one of those edges reads its path one or
+two places late, so keep ``ring_cs`` at 0 for them and let the first capture
+come on the third edge at the earliest. STATUS reads 0 until the status
+snapshot that the ring requests after the reset has arrived. Counted from a
+rise outside the setup time, a capture at the third to sixth edge reads STATUS
+as 0, and a capture from the seventh edge on reads the snapshot.
 
 Path
 ----
@@ -406,8 +421,9 @@ STATUS
 STATUS is loaded at the capture edge from the snapshot that the core takes two
 core cycles after it receives a transfer, that is, shortly after your previous
 accepted update. The snapshot shows the first effect of the commands that the
-transfer carried. Right after a memory operation it always shows ``mem_busy``
-= 1, and right after ``bist_start`` it shows ``bist_busy`` = 1. Only
+transfer carried. Right after a memory operation on memory 0 to 13 it always
+shows ``mem_busy`` = 1, and right after ``bist_start`` it shows ``bist_busy`` =
+1. Only
 ``update_lost`` is read at the capture edge itself.
 
 .. list-table::
@@ -485,6 +501,8 @@ MEM
    * - 79:16
      - data
      - Write data. At capture it loads the result of the last completed read.
+       It reads 0 after a ring reset until a read completes, and a core reset
+       keeps it.
 
 At capture only ``data`` is loaded, and the other fields keep the values that
 you shifted in last time.
@@ -513,6 +531,10 @@ you shifted in last time.
      - COEF
      - 256
      - ``addr[1:0]`` (64 words)
+   * - 14 and 15
+     - none
+     - 
+     - An operation is ignored and does not set ``mem_busy``.
 
 The word layouts are given under Memories in the specification. For COEF only
 ``data[47:0]`` is written and read, and the upper bits read as 0.
@@ -520,7 +542,9 @@ The word layouts are given under Memories in the specification. For COEF only
 Bn
 --
 
-``Bn`` belongs to the BIST controller of memory number ``n``.
+``Bn`` belongs to the BIST controller of memory number ``n``. Its ``done``,
+``fail`` and ``busy`` are loaded at capture from the status snapshot, like
+STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -534,10 +558,12 @@ Bn
      - Writable, captured back. The controller takes part in the next run.
    * - 1
      - done
-     - Capture only. The controller finished in the last run.
+     - Capture only. The controller finished its own last run. Cleared when
+       its session starts.
    * - 2
      - fail
-     - Capture only. The controller found a mismatch in the last run.
+     - Capture only. The controller found a mismatch in its own last run.
+       Cleared when its session starts.
    * - 3
      - busy
      - Capture only. The controller is running.
@@ -552,8 +578,9 @@ starts the operation, at the lowest priority on that SRAM, and ``mem_busy`` is
 1 until it has finished. An operation that arrives while another is in progress
 is ignored. Start an operation only in an access whose STATUS shows
 ``mem_busy`` = 0. STATUS is shifted out before you shift in ``op``, so you can
-decide within the same access. Because the snapshot after an operation always
-shows ``mem_busy`` = 1, the access that follows an operation must carry ``op``
+decide within the same access. Because the snapshot after an operation on
+memory 0 to 13 always shows ``mem_busy`` = 1, the access that follows an
+operation must carry ``op``
 = 0, and every operation takes at least two accesses.
 
 Read
@@ -577,8 +604,14 @@ Broadcast write
 Set a group's hold bit before you load its coefficients, templates or
 covariance, so that no refinement, accumulation or update of that group
 competes with you. Noise vectors of the group that were queued before the hold
-bit arrived are still accumulated within a few hundred core cycles, so write
-its covariance in an access after the one that sets the hold bit.
+bit arrived are still accumulated, within 512 core cycles (4.4 us) of the
+transfer that carries the hold bit while no BIST session holds COV or the
+history. At that transfer at most six of the group's vectors are in flight
+(four in the noise queue, one fetched and one being accumulated). Each takes 16
+COV accesses in 16 cycles, since accumulation comes before the update and the
+host, and the rest of the bound is left for the history reads that fetch them
+behind history writes and snippet reads. Write the group's covariance in an
+access after the one that sets the hold bit.
 
 Response times
 ==============
@@ -652,7 +685,9 @@ on one SRAM or resource.
        stays. A broadcast write acts on every refinement it covers in the same
        way. A host read returns the template before or after a refinement, and
        that order is free. Set the group's hold bit before you load its
-       templates to avoid both cases.
+       templates to avoid both cases. A core reset during a refinement stops
+       the write-back, and each template word then holds its old or its
+       refined value.
    * - COV
      - accumulate, update read and clear, host
      - The sweep after core reset runs while the sample port is closed, so it
@@ -661,6 +696,9 @@ on one SRAM or resource.
        after any one accumulate, and that order is free. A host write to a
        group that is accumulating can be lost between an accumulate's read and
        its write, so set the group's hold bit first (see Host memory access).
+       A BIST run that starts before the sweep after a core reset has ended
+       holds the sweep until the run ends. ``sweep_done`` rises after the run,
+       and only then can the port open.
    * - Match engine
      - order of reservation
      - Two groups of one engine that complete snippets in the same frame are
@@ -701,3 +739,7 @@ closes and the enabled controllers run in the fixed sessions S0 (T0 to T3), S1
 ``fail``. The contents of every tested macro are lost. Reload coefficients and
 templates before you set ``run`` again, and clear the covariance words of every
 group (eight broadcast writes of 0 to COV) if COV was tested.
+
+Enables written in the access that carries ``bist_start`` take part in that
+run. A memory operation in that access on a macro of the run is carried out
+before or after its session, and which one is free.

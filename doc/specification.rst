@@ -140,7 +140,7 @@ Number formats
    * - Covariance ``C[i][j]``
      - 32-bit two's complement, the sum of ``y_i * y_j`` over the noise vectors.
    * - Noise-vector count ``N``
-     - 32-bit, stored in place of ``C[1][0]``.
+     - 32-bit unsigned, stored in place of ``C[1][0]``.
    * - Event code
      - 8 bits, ``{group[5:0], template[1:0]}``.
 
@@ -268,7 +268,8 @@ computes, for that group::
 
 with ``k = 2 + mu_k``, so ``k`` ranges from 2 to 9 and ``mu = 2^-k`` from 1/4 to
 1/512. A clamp of any ``D`` or ``W'`` element sets the sticky status bit
-``clamp``. The group's covariance and count are cleared, and its next noise
+``clamp``. An element that lies outside its range before the clamp sets the
+flag, and an element exactly at the limit sets nothing. The group's covariance and count are cleared, and its next noise
 vector is the first of a new block. The new matrix is used from the group's
 first, second or third vector after the one whose write completed the block.
 Which of the three is free.
@@ -494,7 +495,8 @@ the whitening sums and the channel and group counters, drops every pending
 snippet and releases both engines. When the port is open again, the write side
 starts at the first ``smp_frame`` it sees, and that frame is frame 0. No crossing
 before frame 8 is taken and no vector before frame 0 is used as noise, so the
-history left from before the restart is never read.
+history left from before the restart is never read. Whether a port close drops
+a noise vector that is queued for accumulation is free.
 
 A reset of one domain alone
 ---------------------------
@@ -534,8 +536,10 @@ A reset of one domain alone
        with exactly the old or the new configuration.
 
 No port accepts a transfer while the logic behind it is in reset. Sample words
-are ignored while the port is closed, and the ring ignores ``ring_cs`` while
-ring_rst_n is low.
+are ignored while the port is closed. The ring ignores ``ring_cs`` while
+ring_rst_n is low and at the first two or three rising edges of ring_clk after
+it rises, while the release passes the ring's synchronizer (interface, section
+Access protocol).
 
 
 Memories
