@@ -25,7 +25,8 @@ SWEEP_RUNS := ring_reset_cfg:+seed=1:$(SWEEP_START):+verilator+seed+1 \
               reset_sweep_write:+seed=3:$(SWEEP_START):+verilator+seed+3 \
               reset_sweep_read:+seed=4:$(SWEEP_START):+verilator+seed+4 \
               reset_sweep_fifo:+seed=5:$(SWEEP_START):+verilator+seed+5 \
-              reset_sweep_event:+seed=6:$(SWEEP_START):+verilator+seed+6
+              reset_sweep_event:+seed=6:$(SWEEP_START):+verilator+seed+6 \
+              ring_reset_command:+seed=7:$(SWEEP_START):+verilator+seed+7
 BENCH_RUNS += $(SWEEP_RUNS)
 
 .PHONY: bench bench-probes bench-cases bench-stuck-fault bench-shift-fault

@@ -37,6 +37,10 @@ module cocoon_tb;
   localparam int OP_CHECK_RUN_STATUS = 34;
   localparam int OP_TRIAL = 35;
   localparam int OP_RING_JITTER = 36;
+  localparam int OP_UPDATE_PHASE = 40;
+  localparam int OP_COMMAND_TRIAL = 41;
+  localparam int OP_KEEP_STATUS = 42;
+  localparam int OP_CHECK_COMMAND = 43;
 
   localparam int STATUS_BITS = 32;
   localparam int CFG_BITS = 171;
@@ -712,6 +716,86 @@ module cocoon_tb;
     end
   endtask
 
+  // Ring resets after an update that carries a command
+  real         update_phase_ns = -1.0;
+  real         clk_rise_ns = 0.0;
+  bit          cs_at_rise = 1'b0;
+  logic [31:0] status_kept = 32'd0;
+  string       command_names [0:1] = '{"host write", "BIST start"};
+  int          command_kind = 0;
+  int          command_trials = 0;
+  int          command_outcomes [0:2] = '{default: 0};
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+  always @(posedge ring_clk) cs_at_rise = ring_cs;
+
+  // Stretch the low phase before the next update edge so that the edge comes update_phase_ns after a rising clk edge
+  always @(negedge ring_clk) begin
+    real rise;
+    real aligned;
+    if (update_phase_ns >= 0.0 && cs_at_rise && !ring_cs) begin
+      rise = $realtime + ring_ns / 2.0;
+      aligned = clk_rise_ns + clk_ns * $ceil((rise - clk_rise_ns) / clk_ns) + update_phase_ns;
+      ring_stretch_ns = aligned - rise;
+      update_phase_ns = -1.0;
+    end
+  end
+
+  // Check that the command acted exactly when run = 1 arrived, and at most once
+  // The STATUS kept after the reset shows port_open, and for a BIST start the run's busy and done
+  // flags. The word read back last shows a host write.
+  task automatic check_command(input logic [63:0] old_word, input logic [63:0] new_word);
+    bit arrived;
+    bit acted;
+    string seen;
+    arrived = status_kept[2];
+    if (command_kind == 0) begin
+      acted = (mem_back === new_word);
+      seen = $sformatf("word %016h", mem_back);
+      if (!acted && mem_back !== old_word) begin
+        fail($sformatf("%s: word %016h is neither the old %016h nor the new %016h", trial_name, mem_back, old_word, new_word));
+      end
+    end else begin
+      acted = status_kept[6];
+      seen = $sformatf("bist_busy %b bist_done %b", status_kept[5], status_kept[6]);
+      if (status_kept[5]) begin
+        fail($sformatf("%s: a BIST run is busy again after the first one, so bist_start acted twice (status %08h)", trial_name, status_kept));
+      end
+    end
+    if (status_kept[0] !== 1'b1 || status_kept[8] !== 1'b0 || status_kept[7] !== 1'b0) begin
+      fail($sformatf("%s: status %08h after the reset, expected cfg_valid 1, mem_busy 0 and bist_fail 0", trial_name, status_kept));
+    end
+    if (arrived && acted) begin
+      command_outcomes[1]++;
+      if (verbose) $display("[%0t] %s: everything arrived", $time, trial_name);
+    end else if (!arrived && !acted) begin
+      command_outcomes[0]++;
+      if (verbose) $display("[%0t] %s: nothing arrived", $time, trial_name);
+    end else begin
+      command_outcomes[2]++;
+      fail($sformatf("%s: port_open %b but %s, so run = 1 and the %s did not arrive together", trial_name, arrived, seen,
+                     command_names[command_kind]));
+    end
+  endtask
+
+  // Label a trial, or close a sweep; a sweep must see both outcomes, else it missed the window
+  task automatic command_trial(input bit summary, input bit rises, input int phase_ps, input longint delay_ps);
+    if (summary) begin
+      $display("[%0t] sweep of ring resets after a %s, %0d trials: nothing arrived %0d, everything arrived %0d, mixed %0d",
+               $time, command_names[command_kind], command_trials, command_outcomes[0], command_outcomes[1], command_outcomes[2]);
+      if (command_outcomes[0] == 0 || command_outcomes[1] == 0) begin
+        fail($sformatf("sweep of ring resets after a %s never saw one of the outcomes", command_names[command_kind]));
+      end
+      command_trials = 0;
+      command_outcomes = '{default: 0};
+    end else begin
+      command_trials++;
+      trial_name = $sformatf("%s trial %0d, update %0.3f ns after a clk edge, ring reset %0.3f ns after the update, request toggle to %0d",
+                             command_names[command_kind], command_trials, real'(phase_ps) / 1000.0, real'(delay_ps) / 1000.0, rises);
+      if (verbose) $display("[%0t] %s", $time, trial_name);
+    end
+  endtask
+
   // Watchdog
   initial begin
     #1000;
@@ -911,6 +995,13 @@ module cocoon_tb;
         end
         OP_KEEP_CFG: cfg_kept = cfg;
         OP_RING_JITTER: ring_stretch_ns = real'($urandom_range(int'(op[47:16]))) / 1000.0;
+        OP_UPDATE_PHASE: update_phase_ns = real'(op[47:16]) / 1000.0;
+        OP_COMMAND_TRIAL: begin
+          command_kind = int'(op[9]);
+          command_trial(op[8], op[10], int'(op[47:16]), longint'(op[143:80]));
+        end
+        OP_KEEP_STATUS: status_kept = status;
+        OP_CHECK_COMMAND: check_command(op[143:80], op[207:144]);
         OP_CHECK_CORE: check_core(op[8], op[9], op[10], op[11], op[29:16], op[61:48]);
         OP_CHECK_RUN_STATUS: begin
           logic [31:0] wanted;
