@@ -65,6 +65,7 @@ module ring
   logic                request_q;
   logic                xfer_cfg_q;
   logic                xfer_cmd_q;
+  logic                xfer_cmd_toggle_q;
   logic                snapshot_wanted_q;
   logic                update_lost_q;
   logic                ack_seen_q;
@@ -83,6 +84,7 @@ module ring
   logic                request_sync;
   logic                request_seen_q;
   logic                take;
+  logic                take_cmd;
   logic                take_d1_q;
   logic                take_d2_q;
   logic                ack_q;
@@ -195,8 +197,8 @@ module ring
   end
 
   // Update shadows from the active path
-  // The shadows and xfer_cfg_q have no ring reset because the core may be copying them when
-  // ring_rst_n falls, at any phase of clk. They change only at an issue, when no transfer is
+  // The shadows and the transfer flags have no ring reset because the core may be copying them
+  // when ring_rst_n falls, at any phase of clk. They change only at an issue, when no transfer is
   // pending, so every take in the core reads them stable. A ring reset that flips request_q
   // back makes the core take the last issued transfer once more, which it already holds or is
   // taking. The first issue after the reset loads the reset values, at least 200 ns after the
@@ -224,6 +226,14 @@ module ring
 
     if (issue) begin
       xfer_cfg_q <= update || core_wants_sync;
+      xfer_cmd_toggle_q <= !request_q;
+    end
+
+    // Drop the commands of a transfer that a core reset overtook, so they never act twice
+    if (core_wants_sync) begin
+      xfer_cmd_q <= 1'b0;
+    end else if (issue) begin
+      xfer_cmd_q <= update;
     end
   end
 
@@ -231,20 +241,12 @@ module ring
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request_q <= 1'b0;
-      xfer_cmd_q <= 1'b0;
       snapshot_wanted_q <= 1'b1;
       update_lost_q <= 1'b0;
     end else begin
       if (issue) begin
         request_q <= !request_q;
         snapshot_wanted_q <= 1'b0;
-      end
-
-      // Drop the commands of a transfer that a core reset overtook, so they never act twice
-      if (core_wants_sync) begin
-        xfer_cmd_q <= 1'b0;
-      end else if (issue) begin
-        xfer_cmd_q <= update;
       end
 
       if (update && pending) begin
@@ -281,6 +283,12 @@ module ring
 
   assign take = (request_sync != request_seen_q);
 
+  // Fire the commands only at the toggle that issued them
+  // A ring reset returns request_q to 0, and the core then takes the last transfer once more. Its
+  // commands must not act again, and xfer_cmd_q keeps its value through the reset because the
+  // core may be taking the transfer at the same time.
+  assign take_cmd = take && xfer_cmd_q && (request_sync == xfer_cmd_toggle_q);
+
   // Copy the shadow and fire the commands that the transfer carries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -303,9 +311,9 @@ module ring
       cfg_q.thr <= CFG_RESET[7:0];
     end else begin
       request_seen_q <= request_sync;
-      cfg_q.clear_flags <= take && xfer_cmd_q && cfg_shadow_q[CFG_CLEAR_FLAGS];
-      cfg_q.bist_start <= take && xfer_cmd_q && cfg_shadow_q[CFG_BIST_START];
-      host_cmd_valid <= take && xfer_cmd_q && (mem_op_q != 2'd0);
+      cfg_q.clear_flags <= take_cmd && cfg_shadow_q[CFG_CLEAR_FLAGS];
+      cfg_q.bist_start <= take_cmd && cfg_shadow_q[CFG_BIST_START];
+      host_cmd_valid <= take_cmd && (mem_op_q != 2'd0);
       if (take && xfer_cfg_q) begin
         cfg_valid <= 1'b1;
         cfg_q.bist_enable <= bist_enable_q;

@@ -184,7 +184,7 @@ reason = "request, acknowledge and read toggles of the configuration, status and
 # Configuration transfer, ring to core
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.cfg_shadow_q", "u_core.u_ring.bist_enable_q", "u_core.u_ring.xfer_cfg_q", "u_core.u_ring.xfer_cmd_q"]
+from = ["u_core.u_ring.cfg_shadow_q", "u_core.u_ring.bist_enable_q", "u_core.u_ring.xfer_cfg_q", "u_core.u_ring.xfer_cmd_q", "u_core.u_ring.xfer_cmd_toggle_q"]
 reason = "shadows and transfer flags are written with the request toggle and held until the acknowledgment returns, and the core copies them after the synchronized toggle"
 
 # Host memory command, ring to core
