@@ -118,6 +118,21 @@ ring-reset-fault:
 	    || { echo "$@: no configuration outside the old and the new in $(RING_FAULT_LOG)"; exit 1; }
 	@echo "$@: the core's configuration with reset fields was caught"
 
+# The command sweep must fail on a ring that fires the commands at every take of a transfer
+COMMAND_FAULT_DIR := $(BENCH_FAULT_DIR)/ring_commands_every_take
+COMMAND_FAULT_LOG := $(COMMAND_FAULT_DIR)/ring_reset_command.log
+
+.PHONY: ring-command-fault
+ring-command-fault: $(COMMAND_FAULT_DIR)/obj/cocoon_tb
+	@echo "running ring_reset_command on the patched ring"
+	@timeout 300 $(COMMAND_FAULT_DIR)/obj/cocoon_tb +test=ring_reset_command +seed=7 $(SWEEP_START) +verilator+seed+7 \
+	  +period_ns=8.51 > $(COMMAND_FAULT_LOG) 2>&1; \
+	  grep -m 3 "ERROR" $(COMMAND_FAULT_LOG); grep "sweep of\|^BENCH" $(COMMAND_FAULT_LOG); \
+	  grep -q "^BENCH FAIL" $(COMMAND_FAULT_LOG) || { echo "$@: ring_reset_command passed on the patched ring"; exit 1; }; \
+	  grep -q "so bist_start acted twice" $(COMMAND_FAULT_LOG) \
+	    || { echo "$@: no second BIST run in $(COMMAND_FAULT_LOG)"; exit 1; }
+	@echo "$@: the BIST start that acted twice was caught"
+
 # Write the stimulus and expected results again from the model
 bench-cases:
 	python3 model/make_cases.py
