@@ -392,8 +392,8 @@ def command_sweep(name, seed):
                         c.reset(RST_CORE)
                         c.wait_ns(10000.0)
 
-                    # Start from a ring reset with the port closed; an odd number of accesses
-                    # before the tested one makes its update raise the request toggle
+                    # Start from a ring reset with the port closed. An odd number of accesses
+                    # before the tested one makes its update raise the request toggle.
                     c.fresh_ring()
                     ring_load(c)
                     c.set_cfg(run=0, bist_start=0)

@@ -778,7 +778,8 @@ module cocoon_tb;
     end
   endtask
 
-  // Label a trial, or close a sweep; a sweep must see both outcomes, else it missed the window
+  // Label a trial or close a sweep
+  // A sweep that never sees both outcomes has missed the window of the take, so it fails.
   task automatic command_trial(input bit summary, input bit rises, input int phase_ps, input longint delay_ps);
     if (summary) begin
       $display("[%0t] sweep of ring resets after a %s, %0d trials: nothing arrived %0d, everything arrived %0d, mixed %0d",
