@@ -25,7 +25,8 @@ SWEEP_RUNS := ring_reset_cfg:+seed=1:$(SWEEP_START):+verilator+seed+1 \
               reset_sweep_write:+seed=3:$(SWEEP_START):+verilator+seed+3 \
               reset_sweep_read:+seed=4:$(SWEEP_START):+verilator+seed+4 \
               reset_sweep_fifo:+seed=5:$(SWEEP_START):+verilator+seed+5 \
-              reset_sweep_event:+seed=6:$(SWEEP_START):+verilator+seed+6
+              reset_sweep_event:+seed=6:$(SWEEP_START):+verilator+seed+6 \
+              ring_reset_command:+seed=7:$(SWEEP_START):+verilator+seed+7
 BENCH_RUNS += $(SWEEP_RUNS)
 
 .PHONY: bench bench-probes bench-cases bench-stuck-fault bench-shift-fault
@@ -116,6 +117,21 @@ ring-reset-fault:
 	  grep -q "ERROR core configuration is none of the allowed (old new)" $(RING_FAULT_LOG) \
 	    || { echo "$@: no configuration outside the old and the new in $(RING_FAULT_LOG)"; exit 1; }
 	@echo "$@: the core's configuration with reset fields was caught"
+
+# The command sweep must fail on a ring that fires the commands at every take of a transfer
+COMMAND_FAULT_DIR := $(BENCH_FAULT_DIR)/ring_commands_every_take
+COMMAND_FAULT_LOG := $(COMMAND_FAULT_DIR)/ring_reset_command.log
+
+.PHONY: ring-command-fault
+ring-command-fault: $(COMMAND_FAULT_DIR)/obj/cocoon_tb
+	@echo "running ring_reset_command on the patched ring"
+	@timeout 300 $(COMMAND_FAULT_DIR)/obj/cocoon_tb +test=ring_reset_command +seed=7 $(SWEEP_START) +verilator+seed+7 \
+	  +period_ns=8.51 > $(COMMAND_FAULT_LOG) 2>&1; \
+	  grep -m 3 "ERROR" $(COMMAND_FAULT_LOG); grep "sweep of\|^BENCH" $(COMMAND_FAULT_LOG); \
+	  grep -q "^BENCH FAIL" $(COMMAND_FAULT_LOG) || { echo "$@: ring_reset_command passed on the patched ring"; exit 1; }; \
+	  grep -q "so bist_start acted twice" $(COMMAND_FAULT_LOG) \
+	    || { echo "$@: no second BIST run in $(COMMAND_FAULT_LOG)"; exit 1; }
+	@echo "$@: the BIST start that acted twice was caught"
 
 # Write the stimulus and expected results again from the model
 bench-cases:
