@@ -323,6 +323,7 @@ class Chip:
         """Close the sample port; the next accepted frame restarts the count"""
         self.frame = None
         self.pending = [None] * GROUPS
+        self.slot_frame = [[None] * SNIPPET for _ in range(GROUPS)]
         if not self.keep_last_crossing:
             self.last_cross = [None] * GROUPS
             self.any_cross = [None] * GROUPS
@@ -367,6 +368,7 @@ class Chip:
                 self.coef_due[group] = None
         y = whiten(weights, samples)
         self.history_write(group, frame % SNIPPET, y)
+        self.slot_frame[group][frame % SNIPPET] = frame
 
         # Detect
         over = any(abs(v) >= cfg.thr for v in y)
@@ -378,10 +380,11 @@ class Chip:
                 self.last_cross[group] = self.tick
                 self.pending[group] = frame
 
-        # Accumulate noise
+        # Accumulate noise; vector t-8 is missing when a frame start cut its frame short
         marker = self.any_cross[group] if self.noise_any else self.last_cross[group]
         quiet = marker is None or self.tick - marker > SNIPPET - 1
-        if frame - PRE >= 0 and quiet and cfg.update_en and not cfg.held(group):
+        written = self.slot_frame[group][(frame - PRE) % SNIPPET] == frame - PRE
+        if frame - PRE >= 0 and written and quiet and cfg.update_en and not cfg.held(group):
             self.accumulate(group, self.history(group, (frame - PRE) % SNIPPET), frame)
 
         # Match

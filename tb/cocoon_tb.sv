@@ -37,6 +37,8 @@ module cocoon_tb;
   localparam int OP_CHECK_RUN_STATUS = 34;
   localparam int OP_TRIAL = 35;
   localparam int OP_RING_JITTER = 36;
+  localparam int OP_CUT = 48;
+  localparam int OP_CHECK_COV = 49;
 
   localparam int STATUS_BITS = 32;
   localparam int CFG_BITS = 171;
@@ -179,6 +181,7 @@ module cocoon_tb;
   int       active_wave [0:63];
   int       active_start [0:63];
   real      word_time [0:WORD_TIMES-1];
+  int       frame_cut [int];
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] value;
@@ -224,6 +227,13 @@ module cocoon_tb;
     forever begin
       @(posedge smp_clk);
       if (drive_offset_ns > 0.0) #(drive_offset_ns);
+
+      // Cut the frame short, so the word of the cut channel starts the next frame
+      if (frame_cut.exists(stream_frame) && frame_cut[stream_frame] == stream_channel) begin
+        $display("[%0t] frame %0d cut at channel %0d", $time, stream_frame, stream_channel);
+        stream_channel = 0;
+        stream_frame++;
+      end
       if (stream_channel != 0 || frames_queued > 0) begin
         if (stream_channel == 0) begin
           frames_queued--;
@@ -946,6 +956,24 @@ module cocoon_tb;
           if (seen != int'(op[47:16])) fail($sformatf("%0d events seen, expected %0d", seen, op[47:16]));
         end
         OP_LIMIT: latency_limit = int'(op[47:16]);
+        OP_CUT: frame_cut[int'(op[47:16])] = int'(op[79:48]);
+        OP_CHECK_COV: begin
+          int    entry;
+          int    group;
+          int    value;
+          string name;
+
+          // Check one entry of a covariance word read back
+          entry = int'(op[19:16]);
+          group = int'(op[25:20]);
+          value = int'(entry % 2 == 1 ? mem_back[63:32] : mem_back[31:0]);
+          name = entry == 4 ? "N" : $sformatf("C[%0d][%0d]", entry / 4, entry % 4);
+          if (value != int'(op[79:48])) begin
+            fail($sformatf("group %0d %s = %0d, expected %0d", group, name, value, int'(op[79:48])));
+          end else begin
+            $display("[%0t] group %0d %s = %0d", $time, group, name, value);
+          end
+        end
         OP_END: finished = 1'b1;
         default: begin
           fail($sformatf("unknown operation %0d at %0d", code, index - 1));
