@@ -136,6 +136,7 @@ module cocoon_core
   logic [5:0]  vec_group;
   logic [4:0]  vec_slot;
   logic        vec_warm;
+  logic        vec_prior_written;
   logic [31:0] vec_data;
   logic        vec_start;
   logic [5:0]  vec_start_group;
@@ -180,6 +181,7 @@ module cocoon_core
     .vec_group       (vec_group),
     .vec_slot        (vec_slot),
     .vec_warm        (vec_warm),
+    .vec_prior_written (vec_prior_written),
     .vec_data        (vec_data),
     .vec_start       (vec_start),
     .vec_start_group (vec_start_group),
@@ -211,6 +213,7 @@ module cocoon_core
     .vec_group       (vec_group),
     .vec_slot        (vec_slot),
     .vec_warm        (vec_warm),
+    .vec_prior_written (vec_prior_written),
     .vec_data        (vec_data),
     .vec_start       (vec_start),
     .vec_start_group (vec_start_group),

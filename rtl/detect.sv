@@ -12,6 +12,7 @@ module detect
   input  logic [5:0]      vec_group,
   input  logic [4:0]      vec_slot,
   input  logic            vec_warm,
+  input  logic            vec_prior_written,
   input  logic [31:0]     vec_data,
   input  logic            vec_start,
   input  logic [5:0]      vec_start_group,
@@ -53,6 +54,7 @@ module detect
   logic [5:0] stage_group;
   logic [4:0] stage_slot;
   logic       stage_warm;
+  logic       stage_prior_written;
   logic       stage_over;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,6 +70,7 @@ module detect
       stage_group <= vec_group;
       stage_slot <= vec_slot;
       stage_warm <= vec_warm;
+      stage_prior_written <= vec_prior_written;
       stage_over <= |channel_over;
     end
   end
@@ -80,6 +83,7 @@ module detect
   logic [5:0] check_group;
   logic [4:0] check_slot;
   logic       check_warm;
+  logic       check_prior_written;
   logic       check_over;
   logic [6:0] check_count;
 
@@ -96,6 +100,7 @@ module detect
       check_group <= stage_group;
       check_slot <= stage_slot;
       check_warm <= stage_warm;
+      check_prior_written <= stage_prior_written;
       check_over <= stage_over;
       check_count <= since_crossing[stage_group];
     end
@@ -110,7 +115,7 @@ module detect
   assign elapsed = (check_count == NEVER) ? NEVER : check_count + 7'd1;
   assign refractory_floor = (refractory < 7'(MIN_REFRACTORY)) ? 7'(MIN_REFRACTORY) : refractory;
   assign taken = check_valid && check_warm && check_over && (elapsed >= refractory_floor);
-  assign quiet = check_valid && check_warm && !taken && (elapsed >= NOISE_CLEAR);
+  assign quiet = check_valid && check_prior_written && !taken && (elapsed >= NOISE_CLEAR);
   assign due = check_valid && !taken && (elapsed == BEFORE_LAST_FRAME);
 
   // Clear the table while the stream is off, so a restart sees no crossing
@@ -124,7 +129,7 @@ module detect
     end
   end
 
-  // Report noise vector t-8
+  // Report noise vector t-8 when the history slot holds it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_valid <= 1'b0;

@@ -28,6 +28,7 @@ module whiten (
   output logic [5:0]  vec_group,
   output logic [4:0]  vec_slot,
   output logic        vec_warm,
+  output logic        vec_prior_written,
   output logic [31:0] vec_data,
   output logic        vec_start,
   output logic [5:0]  vec_start_group,
@@ -279,17 +280,38 @@ module whiten (
     end
   end
 
+  // Count the vectors of each of the last eight frames as it ends
+  // A frame start in mid-frame leaves the groups from the cut on without a vector, and their history
+  // slots still hold the frame 32 earlier.
+  logic [7:0][6:0] frame_vectors;
+
+  always_ff @(posedge clk) begin
+    if (frame_restart) begin
+      frame_vectors[frame_slot[2:0]] <= {1'b0, pop_channel[7:2]};
+    end else if (last_pop && (pop_channel[7:2] == 6'd63)) begin
+      frame_vectors[frame_slot[2:0]] <= 7'd64;
+    end
+  end
+
   // Tag the vector at the last pop
+  // Take the count of frame t-8 here and compare it with the registered group, because the pop channel
+  // already leads the worst func path into the detector.
+  logic [6:0] prior_vectors;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_group <= 6'd0;
       vec_slot <= 5'd0;
       vec_warm <= 1'b0;
+      prior_vectors <= 7'd0;
     end else if (last_pop) begin
       vec_group <= pop_channel[7:2];
       vec_slot <= frame_slot;
       vec_warm <= frame_warm;
+      prior_vectors <= frame_warm ? frame_vectors[frame_slot[2:0]] : 7'd0;
     end
   end
+
+  assign vec_prior_written = {1'b0, vec_group} < prior_vectors;
 
 endmodule
