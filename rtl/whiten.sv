@@ -280,16 +280,35 @@ module whiten (
     end
   end
 
-  // Count the vectors of each of the last eight frames as it ends
+  // Count the vectors of each of the last eight frames when it ends
   // A frame start in mid-frame leaves the groups from the cut on without a vector, and their history
-  // slots still hold the frame 32 earlier.
+  // slots still hold the frame 32 earlier. The end is registered first to keep loads off the pop logic.
+  logic            end_cut;
+  logic            end_pop;
+  logic [5:0]      end_group;
+  logic [2:0]      end_slot;
   logic [7:0][6:0] frame_vectors;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_cut <= 1'b0;
+      end_pop <= 1'b0;
+    end else begin
+      end_cut <= frame_restart;
+      end_pop <= last_pop;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (frame_restart) begin
-      frame_vectors[frame_slot[2:0]] <= {1'b0, pop_channel[7:2]};
-    end else if (last_pop && (pop_channel[7:2] == 6'd63)) begin
-      frame_vectors[frame_slot[2:0]] <= 7'd64;
+    end_group <= pop_channel[7:2];
+    end_slot <= frame_slot[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_cut) begin
+      frame_vectors[end_slot] <= {1'b0, end_group};
+    end else if (end_pop && (end_group == 6'd63)) begin
+      frame_vectors[end_slot] <= 7'd64;
     end
   end
 
