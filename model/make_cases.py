@@ -1366,9 +1366,9 @@ def noise_cut():
     open_port(c)
     restart = c.frames
 
-    # Place one sample of 100 in frame f-32 and cut frame f inside the group
+    # Place one sample of 100 in frame f-32 and cut frame f inside the group, or just before group 50
     # Group, element, cut channel within the group, frame f
-    cuts = [(3, 0, 1, 40), (17, 1, 2, 45), (38, 2, 3, 51), (0, 3, 2, 55), (63, 1, 3, 58)]
+    cuts = [(3, 0, 1, 40), (17, 1, 2, 45), (50, 2, 0, 48), (38, 2, 3, 51), (0, 3, 2, 55), (63, 1, 3, 58)]
     pulses = []
     for element in range(4):
         pulse = [[0] * 4 for _ in range(32)]
