@@ -958,20 +958,20 @@ module cocoon_tb;
         OP_LIMIT: latency_limit = int'(op[47:16]);
         OP_CUT: frame_cut[int'(op[47:16])] = int'(op[79:48]);
         OP_CHECK_COV: begin
-          int    entry;
-          int    group;
-          int    value;
-          string name;
+          int          entry;
+          int          group;
+          logic [31:0] value;
+          string       name;
 
           // Check one entry of a covariance word read back
           entry = int'(op[19:16]);
           group = int'(op[25:20]);
-          value = int'(entry % 2 == 1 ? mem_back[63:32] : mem_back[31:0]);
+          value = entry % 2 == 1 ? mem_back[63:32] : mem_back[31:0];
           name = entry == 4 ? "N" : $sformatf("C[%0d][%0d]", entry / 4, entry % 4);
-          if (value != int'(op[79:48])) begin
-            fail($sformatf("group %0d %s = %0d, expected %0d", group, name, value, int'(op[79:48])));
+          if (value !== op[79:48]) begin
+            fail($sformatf("group %0d %s = %0d, expected %0d", group, name, $signed(value), $signed(op[79:48])));
           end else begin
-            $display("[%0t] group %0d %s = %0d", $time, group, name, value);
+            $display("[%0t] group %0d %s = %0d", $time, group, name, $signed(value));
           end
         end
         OP_END: finished = 1'b1;
