@@ -282,7 +282,8 @@ module whiten (
 
   // Count the vectors of each of the last eight frames when it ends
   // A frame start in mid-frame leaves the groups from the cut on without a vector, and their history
-  // slots still hold the frame 32 earlier. The end is registered first to keep loads off the pop logic.
+  // slots still hold the vector of 32 frames earlier. The end is registered first to keep loads off the
+  // pop logic.
   logic            end_cut;
   logic            end_pop;
   logic [5:0]      end_group;
