@@ -28,6 +28,7 @@ module whiten (
   output logic [5:0]  vec_group,
   output logic [4:0]  vec_slot,
   output logic        vec_warm,
+  output logic        vec_prior_written,
   output logic [31:0] vec_data,
   output logic        vec_start,
   output logic [5:0]  vec_start_group,
@@ -279,17 +280,58 @@ module whiten (
     end
   end
 
+  // Count the vectors of each of the last eight frames when it ends
+  // A frame start in mid-frame leaves the groups from the cut on without a vector, and their history
+  // slots still hold the vector of 32 frames earlier. The end is registered first to keep loads off the
+  // pop logic.
+  logic            end_cut;
+  logic            end_pop;
+  logic [5:0]      end_group;
+  logic [2:0]      end_slot;
+  logic [7:0][6:0] frame_vectors;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_cut <= 1'b0;
+      end_pop <= 1'b0;
+    end else begin
+      end_cut <= frame_restart;
+      end_pop <= last_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_group <= pop_channel[7:2];
+    end_slot <= frame_slot[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (end_cut) begin
+      frame_vectors[end_slot] <= {1'b0, end_group};
+    end else if (end_pop && (end_group == 6'd63)) begin
+      frame_vectors[end_slot] <= 7'd64;
+    end
+  end
+
   // Tag the vector at the last pop
+  // Take the count of frame t-8 here and compare it with the registered group, because the pop channel
+  // already leads the worst func path into the detector.
+  logic [6:0] prior_vectors;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_group <= 6'd0;
       vec_slot <= 5'd0;
       vec_warm <= 1'b0;
+      prior_vectors <= 7'd0;
     end else if (last_pop) begin
       vec_group <= pop_channel[7:2];
       vec_slot <= frame_slot;
       vec_warm <= frame_warm;
+      prior_vectors <= frame_warm ? frame_vectors[frame_slot[2:0]] : 7'd0;
     end
   end
+
+  assign vec_prior_written = {1'b0, vec_group} < prior_vectors;
 
 endmodule
