@@ -58,23 +58,28 @@ module clock_reset (
   clock_mux u_mux_ring (.clk_func(ring_clk), .clk_test(clk_group[RING_GROUP]), .select_test(test_mode), .clk_out(clk_ring));
   clock_mux u_mux_evt  (.clk_func(clk_div2), .clk_test(clk_group[EVT_GROUP]),  .select_test(test_mode), .clk_out(clk_evt));
 
-  // Reset synchronizers
+  // Reset synchronizers of the other domains
   logic either_smp_rst_n;
 
   assign either_smp_rst_n = rst_n && smp_rst_n;
 
-  sync_reset u_sync_core (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_core_n));
   sync_reset u_sync_smp  (.clk(clk_smp), .arst_n(smp_rst_n), .test_mode(test_mode), .rst_n(rst_smp_n));
   sync_reset u_sync_ring (.clk(clk_ring), .arst_n(ring_rst_n), .test_mode(test_mode), .rst_n(rst_ring_n));
   sync_reset u_sync_evt  (.clk(clk_evt), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_evt_n));
   sync_reset u_sync_fifo_wr (.clk(clk_smp), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_wr_n));
-  sync_reset u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_rd_n));
 
-  // SRAM enables see the reset only at a clock edge
-  logic sram_rst_sync_n;
+  // Core resets, asserted and released at a clock edge
+  // The core and the FIFO read side reset at a clk edge, the same one at which rst_sram_n
+  // changes, so that a register outside the reset never samples a request, grant or address
+  // that a reset is switching. clk runs whenever a reset is applied.
+  logic core_rst_sync_n;
+  logic fifo_rd_rst_sync_n;
 
-  sync_bit u_sync_sram (.clk(clk_group[2]), .rst_n(1'b1), .data_in(rst_n), .data_out(sram_rst_sync_n));
+  sync_bit u_sync_core (.clk(clk_group[2]), .rst_n(1'b1), .data_in(rst_n), .data_out(core_rst_sync_n));
+  sync_bit u_sync_fifo_rd (.clk(clk_group[2]), .rst_n(1'b1), .data_in(either_smp_rst_n), .data_out(fifo_rd_rst_sync_n));
 
-  assign rst_sram_n = test_mode ? rst_n : sram_rst_sync_n;
+  assign rst_core_n = test_mode ? rst_n : core_rst_sync_n;
+  assign rst_sram_n = rst_core_n;
+  assign rst_fifo_rd_n = test_mode ? either_smp_rst_n : fifo_rd_rst_sync_n;
 
 endmodule

@@ -109,6 +109,14 @@ build = "make synth"
 command = "make check-sram-inputs"
 says = "FAIL"
 
+# The SRAM input check fails when the core and the FIFO read side reset asynchronously
+[[fault]]
+name = "core_reset_async_assert"
+patch = "tests/faults/core_reset_async_assert.patch"
+build = "make synth"
+command = "make check-sram-inputs"
+says = "FAIL"
+
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a pF library, below any
 # input pin; the layout flow holds these pins to the table's 0.064 pF instead
 [[timing.macro_pin]]
@@ -143,7 +151,8 @@ to = ["u_core.u_clock_reset.u_shift_phase.phase_q"]
 modes = ["func"]
 reason = "the shift phase counter is held at its reset value while scan_en is 0, so the release of rst_n is never a transition, and in shift the tester times rst_n"
 
-# Resets assert asynchronously and release through two-flop synchronizers
+# Resets pass two-flop synchronizers; the core and the FIFO read side assert at a clk edge,
+# the other domains asynchronously
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "smp_rst_n", "ring_rst_n"]
