@@ -68,18 +68,12 @@ module clock_reset (
   sync_reset u_sync_evt  (.clk(clk_evt), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_evt_n));
   sync_reset u_sync_fifo_wr (.clk(clk_smp), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_wr_n));
 
-  // Core resets, asserted and released at a clock edge
-  // The core and the FIFO read side reset at a clk edge, the same one at which rst_sram_n
-  // changes, so that a register outside the reset never samples a request, grant or address
-  // that a reset is switching. clk runs whenever a reset is applied.
-  logic core_rst_sync_n;
-  logic fifo_rd_rst_sync_n;
-
-  sync_bit u_sync_core (.clk(clk_group[2]), .rst_n(1'b1), .data_in(rst_n), .data_out(core_rst_sync_n));
-  sync_bit u_sync_fifo_rd (.clk(clk_group[2]), .rst_n(1'b1), .data_in(either_smp_rst_n), .data_out(fifo_rd_rst_sync_n));
-
-  assign rst_core_n = test_mode ? rst_n : core_rst_sync_n;
-  assign rst_sram_n = rst_core_n;
-  assign rst_fifo_rd_n = test_mode ? either_smp_rst_n : fifo_rd_rst_sync_n;
+  // Core resets, asserted at a clock edge
+  // The core and the FIFO read side take their resets just after the clk edge at which
+  // rst_sram_n changes, so a register outside the reset never samples a request, grant or
+  // address that the reset is switching. A reset while clk is stopped acts once clk runs.
+  sync_reset_edge u_sync_core (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_core_n));
+  sync_reset_edge u_sync_sram (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_sram_n));
+  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_rd_n));
 
 endmodule
