@@ -7,26 +7,26 @@ module sync_reset_edge (
   output logic rst_n
 );
 
-  logic missed_n_q;
   logic stage1_q;
   logic stage2_q;
+  logic stage3_q;
 
-  // Hold a reset that came while clk was stopped until the first stage has taken it
+  // Catch the reset at once, even while clk is stopped
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
-      missed_n_q <= 1'b0;
+      stage1_q <= 1'b0;
     end else begin
-      missed_n_q <= missed_n_q || !stage1_q;
+      stage1_q <= 1'b1;
     end
   end
 
-  // No asynchronous clear, so the reset asserts only after a clk edge
+  // Pass both edges through two stages without asynchronous clear
   always_ff @(posedge clk) begin
-    stage1_q <= arst_n && (missed_n_q || !stage1_q);
     stage2_q <= stage1_q;
+    stage3_q <= stage2_q;
   end
 
   // Bypass in test so the tester controls the reset
-  assign rst_n = test_mode ? arst_n : stage2_q;
+  assign rst_n = test_mode ? arst_n : stage3_q;
 
 endmodule

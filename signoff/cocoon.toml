@@ -151,8 +151,8 @@ to = ["u_core.u_clock_reset.u_shift_phase.phase_q"]
 modes = ["func"]
 reason = "the shift phase counter is held at its reset value while scan_en is 0, so the release of rst_n is never a transition, and in shift the tester times rst_n"
 
-# Resets pass two-flop synchronizers; the core and the FIFO read side assert at a clk edge,
-# the other domains asynchronously
+# Resets release through the synchronizers of each domain; the core, its SRAM enables and the
+# FIFO read side also assert at a clk edge, the other domains asynchronously
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "smp_rst_n", "ring_rst_n"]
