@@ -7,6 +7,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_bit.sv",
     "rtl/sync_reset.sv",
+    "rtl/sync_reset_edge.sv",
     "rtl/sram_wrap.sv",
     "rtl/shift_phase.sv",
     "rtl/clock_reset.sv",
