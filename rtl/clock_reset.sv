@@ -21,6 +21,7 @@ module clock_reset (
   output logic       rst_ring_n,
   output logic       rst_evt_n,
   output logic       rst_fifo_wr_n,
+  output logic       rst_fifo_rd_early_n,
   output logic       rst_fifo_rd_n
 );
 
@@ -69,11 +70,16 @@ module clock_reset (
   sync_reset u_sync_fifo_wr (.clk(clk_smp), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_wr_n));
 
   // Core resets, asserted at a clock edge
-  // The core and the FIFO read side take their resets just after the clk edge at which
-  // rst_sram_n changes, so a register outside the reset never samples a request, grant or
-  // address that the reset is switching. A reset while clk is stopped acts once clk runs.
-  sync_reset_edge u_sync_core (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_core_n));
-  sync_reset_edge u_sync_sram (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_sram_n));
-  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_rd_n));
+  // The core clears its registers just after the clk edge at which the SRAM enable registers see
+  // rst_sram_n fall, and the enables take it at the next edge, so an access in flight completes and
+  // no register outside the reset samples a request, grant or address that the reset is switching.
+  // One chain serves both, so they can never resolve a metastable edge differently. A reset while
+  // clk is stopped acts once clk runs.
+  sync_reset_edge u_sync_core (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_early_n(), .rst_n(rst_core_n));
+
+  assign rst_sram_n = rst_core_n;
+
+  // FIFO read side, with the stream level cleared one edge ahead of the rest
+  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_early_n(rst_fifo_rd_early_n), .rst_n(rst_fifo_rd_n));
 
 endmodule

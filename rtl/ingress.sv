@@ -7,6 +7,7 @@ module ingress (
   input  logic        smp_valid,
   input  logic [11:0] smp_data,
   input  logic        clk,
+  input  logic        rst_fifo_rd_early_n,
   input  logic        rst_fifo_rd_n,
   input  logic        rst_core_n,
   input  logic        port_enable,
@@ -112,13 +113,22 @@ module ingress (
   assign {word_frame, word_data} = entry[read_binary[2:0]];
   assign stream_on = stream_q;
 
+  // Close the stream with a synchronous clear at the edge where the rest of the read side enters
+  // reset. The outputs to the core then fall through timed paths, and whatever the asynchronous
+  // clear of the pointers does in that cycle is masked by stream_q.
+  always_ff @(posedge clk) begin
+    if (!rst_fifo_rd_early_n) begin
+      stream_q <= 1'b0;
+    end else begin
+      stream_q <= port_enable;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_fifo_rd_n) begin
     if (!rst_fifo_rd_n) begin
-      stream_q <= 1'b0;
       read_binary <= 4'd0;
       read_gray <= 4'd0;
     end else begin
-      stream_q <= port_enable;
       if (read_enable) begin
         read_binary <= read_next;
         read_gray <= read_next ^ (read_next >> 1);
