@@ -4,6 +4,8 @@ BUILD ?= build
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 2
 BENCH_RUNS := workload latency host update resets_fifo resets:+seed=1 bist shift
+# Port closes swept across a match and the write-back of its refinement
+BENCH_RUNS += refine_close
 # Runs that need the probes of tb/cocoon_probes.sv; sign-off takes them as an extra bench
 PROBE_RUNS := shift:+group_check bist_stuck:+fault_mem=3:+fault_bit=21:+fault_value=1 \
               bist_stuck:+fault_mem=13:+fault_bit=40:+fault_value=0

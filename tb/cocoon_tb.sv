@@ -37,6 +37,10 @@ module cocoon_tb;
   localparam int OP_CHECK_RUN_STATUS = 34;
   localparam int OP_TRIAL = 35;
   localparam int OP_RING_JITTER = 36;
+  localparam int OP_REFINE_TRIAL = 44;
+  localparam int OP_CLOSE_AT = 45;
+  localparam int OP_REFINE_WORD = 46;
+  localparam int OP_REFINE_CHECK = 47;
 
   localparam int STATUS_BITS = 32;
   localparam int CFG_BITS = 171;
@@ -712,6 +716,53 @@ module cocoon_tb;
     end
   endtask
 
+  // Refinement trials against port closes
+  // Each trial watches the port for its own event and tallies its template words as old or refined.
+  string       close_names [0:2] = '{"sample reset", "run = 0", "bist_start"};
+  string       close_points [0:2] = '{"reset", "update edge", "update edge"};
+  bit          refine_watch = 1'b0;
+  logic [7:0]  refine_code = 8'd0;
+  int          refine_events = 0;
+  int          refine_old = 0;
+  int          refine_new = 0;
+  int          refine_neither = 0;
+  int          refine_trials = 0;
+  int          refine_kept = 0;
+  int          refine_done = 0;
+  string       refine_name = "";
+
+  always @(negedge evt_clk) begin
+    if (refine_watch && evt_valid === 1'b1 && evt_data === refine_code) refine_events++;
+  end
+
+  // Time an access so that its update edge lands delay_ns after the drive of a later word
+  // The access starts early, and the low phase of ring_clk before its update edge is stretched.
+  task automatic close_at(input longint word, input real delay_ns);
+    real target;
+    real update;
+    real error_ns;
+    bit deferred;
+    if (words_sent == 0 || words_sent > word || word >= words_sent + frames_queued * 256 + (256 - stream_channel) % 256) begin
+      fail($sformatf("%s: word %0d cannot be timed", refine_name, word));
+      return;
+    end
+    target = word_time[(words_sent - 1) % WORD_TIMES] + real'(word - (words_sent - 1)) * smp_ns + delay_ns;
+    fork
+      begin
+        @(negedge ring_cs);
+        if (target < $realtime + ring_ns * 0.8) fail($sformatf("%s: access started too late for its update edge", refine_name));
+        else ring_stretch_ns = target - ($realtime + ring_ns * 0.8);
+      end
+    join_none
+    ring_access(sib_mem, 2'd0, 4'd0, 9'd0, 64'd0, 1'b0, deferred);
+    update = $realtime;
+    error_ns = words_sent > word ? update - word_time[word % WORD_TIMES] - delay_ns : 1.0e9;
+    if (error_ns > 0.01 || error_ns < -0.01) begin
+      fail($sformatf("%s: update edge at %0.3f ns, wanted %0.3f ns after word %0d", refine_name, update,
+                     delay_ns, word));
+    end
+  endtask
+
   // Watchdog
   initial begin
     #1000;
@@ -940,6 +991,43 @@ module cocoon_tb;
             trial_name = $sformatf("%s trial %0d, reset %03b at cycle %0d + %0.3f ns%s", transfer_names[op[31:24]],
                                    trial_count, op[18:16], op[79:48], real'(op[111:80]) / 1000.0, toggle);
             if (verbose) $display("[%0t] %s", $time, trial_name);
+          end
+        end
+        OP_REFINE_TRIAL: begin
+          if (op[8]) begin
+            $display("[%0t] sweep of %s: %0d trials, %0d refined with the event, %0d kept without it", $time,
+                     close_names[op[17:16]], refine_trials, refine_done, refine_kept);
+            refine_trials = 0;
+            refine_done = 0;
+            refine_kept = 0;
+          end else begin
+            refine_trials++;
+            refine_code = op[31:24];
+            refine_events = 0;
+            refine_old = 0;
+            refine_new = 0;
+            refine_neither = 0;
+            refine_watch = 1'b1;
+            refine_name = $sformatf("%s trial %0d, %s %0.3f ns after the last word (event %02h)", close_names[op[17:16]],
+                                    refine_trials, close_points[op[17:16]], real'(op[79:48]) / 1000.0, op[31:24]);
+            if (verbose) $display("[%0t] %s", $time, refine_name);
+          end
+        end
+        OP_CLOSE_AT: close_at(longint'(op[47:16]), real'(op[79:48]) / 1000.0);
+        OP_REFINE_WORD: begin
+          if (mem_back === op[143:80]) refine_old++;
+          else if (mem_back === op[207:144]) refine_new++;
+          else refine_neither++;
+        end
+        OP_REFINE_CHECK: begin
+          refine_watch = 1'b0;
+          if (refine_events == 1 && refine_new == 16) begin
+            refine_done++;
+          end else if (refine_events == 0 && refine_old == 16) begin
+            refine_kept++;
+          end else begin
+            fail($sformatf("%s: %0d events, template words %0d refined, %0d old, %0d neither", refine_name,
+                           refine_events, refine_new, refine_old, refine_neither));
           end
         end
         OP_SEEN: begin
