@@ -5,6 +5,7 @@ module bist_session (
   input  logic        rst_n,
   input  logic        start,
   input  logic [13:0] enable,
+  input  logic        engine_busy,
   output logic        busy,
   output logic [13:0] sel,
   output logic [13:0] go,
@@ -67,10 +68,12 @@ module bist_session (
           end
         end
         NEXT: begin
+          // Wait for the engines, because a refinement that issued its event still reads the
+          // history and writes its template. They go idle a cycle after the port closes otherwise.
           if (remaining_q == 14'd0) begin
             state_q <= IDLE;
             done <= 1'b1;
-          end else begin
+          end else if (!engine_busy) begin
             state_q <= LAUNCH;
             sel_q <= remaining_q & session_mask;
             remaining_q <= remaining_q & ~session_mask;

@@ -350,6 +350,7 @@ module cocoon_core
   logic [1:0]      eng_evt_valid;
   logic [1:0][7:0] eng_evt_code;
   logic [1:0]      eng_refine_cancel;
+  logic [1:0]      eng_busy;
   logic            host_t_write;
   logic [2:0]      host_t_mem;
   logic [8:0]      host_t_addr;
@@ -393,7 +394,8 @@ module cocoon_core
         .host_t_addr    (host_t_addr),
         .evt_valid      (eng_evt_valid[engine]),
         .evt_code       (eng_evt_code[engine]),
-        .refine_cancel  (eng_refine_cancel[engine])
+        .refine_cancel  (eng_refine_cancel[engine]),
+        .engine_busy    (eng_busy[engine])
       );
       assign mem_fn_wmask[4*engine] = {64{1'b1}};
       assign mem_fn_wmask[4*engine+1] = {64{1'b1}};
@@ -492,6 +494,7 @@ module cocoon_core
     .rst_n          (rst_core_n),
     .start          (cmd_bist_start),
     .enable         (cfg.bist_enable),
+    .engine_busy    (|eng_busy),
     .busy           (bist_busy),
     .sel            (mem_bist_sel),
     .go             (bist_go),

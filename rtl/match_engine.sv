@@ -40,7 +40,8 @@ module match_engine
   input  logic [8:0]       host_t_addr,
   output logic             evt_valid,
   output logic [7:0]       evt_code,
-  output logic             refine_cancel
+  output logic             refine_cancel,
+  output logic             engine_busy
 );
 
   // Count jobs 0 to 3 for scoring and 4 to 7 for refinement of the same chunks
@@ -62,9 +63,15 @@ module match_engine
   logic [1:0]  best_template;
   logic [14:0] best_sad;
   logic [3:0]  job_limit;
+  logic        keep_on;
 
   assign snip_ack = snip_req && !busy && stream_on;
   assign job_limit = refine_go ? ALL_JOBS : SCORE_JOBS;
+  assign engine_busy = busy;
+
+  // A port close drops a snippet up to its decision, but a refinement whose event is issued
+  // must write back every chunk, so the write-back runs on with the stream off.
+  assign keep_on = stream_on || refine_go;
 
   // Capture the last frame by bypass
   logic        watching;
@@ -212,7 +219,7 @@ module match_engine
       write_job <= SCORE_JOBS;
       cancelled <= 4'd0;
       refine_cancel <= 1'b0;
-    end else if (!stream_on) begin
+    end else if (!keep_on) begin
       busy <= 1'b0;
       refine_go <= 1'b0;
       bypass_seen <= 1'b0;
@@ -298,7 +305,7 @@ module match_engine
     if (!rst_n) begin
       hist_tag_valid <= '0;
     end else begin
-      hist_tag_valid <= {hist_tag_valid[SRAM_LATENCY-2:0], gather_active && hist_gnt} & {SRAM_LATENCY{stream_on}};
+      hist_tag_valid <= {hist_tag_valid[SRAM_LATENCY-2:0], gather_active && hist_gnt} & {SRAM_LATENCY{keep_on}};
     end
   end
 
@@ -324,7 +331,7 @@ module match_engine
     if (!rst_n) begin
       t_tag_valid <= '0;
     end else begin
-      t_tag_valid <= {t_tag_valid[SRAM_LATENCY-2:0], read_go} & {SRAM_LATENCY{stream_on}};
+      t_tag_valid <= {t_tag_valid[SRAM_LATENCY-2:0], read_go} & {SRAM_LATENCY{keep_on}};
     end
   end
 
@@ -343,7 +350,7 @@ module match_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refined_ready <= 2'd0;
-    end else if (!stream_on || snip_ack) begin
+    end else if (!keep_on || snip_ack) begin
       refined_ready <= 2'd0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
