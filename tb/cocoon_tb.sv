@@ -736,22 +736,45 @@ module cocoon_tb;
   end
 
   // Time an access so that its update edge lands delay_ns after the drive of a later word
-  // The access starts early, and the low phase of ring_clk before its update edge is stretched.
+  // The access starts in the ring cycle that puts its update edge less than one period early, and
+  // every low phase of ring_clk up to that edge is stretched by an equal share of the rest. The
+  // share stays below 0.5% of the period, so ring_clk still runs continuously at 10 MHz.
   task automatic close_at(input longint word, input real delay_ns);
     real target;
     real update;
     real error_ns;
-    bit deferred;
+    real share;
+    int  edges;
+    int  length;
+    int  wait_cycles;
+    bit  deferred;
     if (words_sent == 0 || words_sent > word || word >= words_sent + frames_queued * 256 + (256 - stream_channel) % 256) begin
       fail($sformatf("%s: word %0d cannot be timed", refine_name, word));
       return;
     end
     target = word_time[(words_sent - 1) % WORD_TIMES] + real'(word - (words_sent - 1)) * smp_ns + delay_ns;
+
+    // Count the rising edges from the call of ring_access to its update edge
+    length = STATUS_BITS + CFG_BITS + 1 + (sib_mem ? MEM_BITS : 0);
+    for (int n = 0; n < MEMS; n++) length += sib_bist[n] ? 5 : 1;
+    edges = ring_gap + length + 3;
+
+    // Wait whole ring cycles, then share out what is left
+    @(posedge ring_clk);
+    wait_cycles = int'($floor((target - $realtime) / ring_ns)) - edges;
+    if (wait_cycles < 0) begin
+      fail($sformatf("%s: access started too late for its update edge", refine_name));
+      wait_cycles = 0;
+    end
+    repeat (wait_cycles) @(posedge ring_clk);
     fork
       begin
-        @(negedge ring_cs);
-        if (target < $realtime + ring_ns * 0.8) fail($sformatf("%s: access started too late for its update edge", refine_name));
-        else ring_stretch_ns = target - ($realtime + ring_ns * 0.8);
+        for (int left = edges; left > 0; left--) begin
+          share = (target - $realtime - real'(left) * ring_ns) / real'(left);
+          if (share > 0.005 * ring_ns) fail($sformatf("%s: ring_clk would stretch by %0.3f ns", refine_name, share));
+          ring_stretch_ns = share > 0.0 ? share : 0.0;
+          @(posedge ring_clk);
+        end
       end
     join_none
     ring_access(sib_mem, 2'd0, 4'd0, 9'd0, 64'd0, 1'b0, deferred);
