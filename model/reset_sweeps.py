@@ -369,13 +369,13 @@ def event_sweep(name, kinds, seed):
 # word, and the write-back of the refined template takes about 20 cycles more. A sample reset is
 # timed from that capture, and a ring command by its update edge from the drive of the word, which
 # reaches the engines about 4 cycles later. Each sweep starts before the decision and ends after the
-# write-back.
+# write-back, and the bist_start sweep starts at the word itself.
 CLOSES = ("sample reset", "run = 0", "bist_start")
 CLOSE_STEP_NS = 1.25 * CLK_NS
 CLOSE_DELAYS_NS = {
     "sample reset": [100.0 + CLOSE_STEP_NS * k for k in range(23)],
     "run = 0": [100.0 + CLOSE_STEP_NS * k for k in range(28)],
-    "bist_start": [100.0 + CLOSE_STEP_NS * k for k in range(28)],
+    "bist_start": [CLOSE_STEP_NS * k for k in range(37)],
 }
 IDENTITY = [[256 * (i == j) for j in range(4)] for i in range(4)]
 
