@@ -52,7 +52,8 @@
       "+test=resets_fifo",
       "+test=resets +seed=1",
       "+test=bist",
-      "+test=shift"
+      "+test=shift",
+      "+test=noise_cut"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,11 +75,20 @@ module clock_reset (
   // no register outside the reset samples a request, grant or address that the reset is switching.
   // One chain serves both, so they can never resolve a metastable edge differently. A reset while
   // clk is stopped acts once clk runs.
-  sync_reset_edge u_sync_core (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_early_n(), .rst_n(rst_core_n));
+  sync_reset_edge u_sync_core (.clk(clk_group[2]), .arst_n(rst_n), .test_mode(test_mode), .rst_n(rst_core_n));
 
   assign rst_sram_n = rst_core_n;
 
-  // FIFO read side, with the stream level cleared one edge ahead of the rest
-  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_early_n(rst_fifo_rd_early_n), .rst_n(rst_fifo_rd_n));
+  // FIFO read side, with the stream level cleared synchronously one edge ahead of the pointers
+  // The delay is a register after the chain, so that every stage of the chain feeds only the next.
+  logic fifo_rd_delay_q;
+
+  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_rd_early_n));
+
+  always_ff @(posedge clk_group[2]) begin
+    fifo_rd_delay_q <= rst_fifo_rd_early_n;
+  end
+
+  assign rst_fifo_rd_n = test_mode ? either_smp_rst_n : fifo_rd_delay_q;
 
 endmodule

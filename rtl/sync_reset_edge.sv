@@ -4,7 +4,6 @@ module sync_reset_edge (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic rst_early_n,
   output logic rst_n
 );
 
@@ -28,7 +27,6 @@ module sync_reset_edge (
   end
 
   // Bypass in test so the tester controls the reset
-  assign rst_early_n = test_mode ? arst_n : stage2_q;
   assign rst_n = test_mode ? arst_n : stage3_q;
 
 endmodule
