@@ -212,7 +212,9 @@ Resets
        bits long again.
      - The core's configuration, so the core keeps running.
 
-All three resets assert asynchronously and may overlap. The minimum lengths
+All three resets are asynchronous inputs and may overlap. The core acts on
+rst_n at the second clk edge after it falls, or once clk runs if it is stopped.
+The minimum lengths
 and the full effect of each reset are derived in the specification, section
 Resets. At power-up hold all three low for their minimum lengths with the
 clocks running. Tie ``test_mode`` and ``scan_en`` low in the application.

@@ -152,7 +152,9 @@ closed every word is ignored. After it opens, words are discarded until the
 next one with ``smp_frame`` = 1, and that frame is frame 0. Words after channel
 255 are discarded until the next ``smp_frame``. A word with ``smp_frame`` = 1 in
 the middle of a frame, for example after a lost word, starts the count again at
-channel 0. The group that was cut short then gets no vector in that frame.
+channel 0. The group that was cut short, and every group after it, then gets
+no vector in that frame, and none of these groups accumulates the vectors of
+frames ``f-8`` and ``f`` as noise (specification, section Noise selection).
 How that frame counts toward the group's refractory period and the timing of
 its snippet, and what a snippet whose window covers it contains, are free.
 Whenever the port closes, the frame in progress is discarded (see the restart
@@ -320,6 +322,11 @@ and the core keeps its configuration. The shadow takes its reset value at that
 request and not when ring_rst_n falls, so a ring reset during a transfer leaves
 the core with either the old or the new configuration, never a mix. The first access after the ring reset
 transfers the CFG that you shift in, so it must carry the whole configuration.
+The command bits and the MEM operation arrive with the configuration that
+carries them or not at all, also when ring_rst_n falls during the transfer.
+When the ring reset returns the request toggle to 0, the core takes the last
+transfer again but copies only its configuration, so a command never acts
+twice.
 
 CFG
 ---
@@ -720,7 +727,9 @@ on one SRAM or resource.
        covers then holds either the old or the new data.
    * - BIST
      - the run in progress
-     - ``bist_start`` while ``bist_busy`` is 1 is ignored.
+     - ``bist_start`` while ``bist_busy`` is 1 is ignored. The first session
+       waits until both engines are idle, so it never takes the history or
+       templates from a refinement in progress.
    * - Any SRAM under BIST
      - BIST session
      - A host access to a macro of the running session waits until the

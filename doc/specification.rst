@@ -225,6 +225,12 @@ chunk during its refinement is either refined with the template or cancels the
 write-back of that chunk, depending on when it lands (see the
 `interface <interface.rst>`__).
 
+A port close does not cut a refinement whose event has been issued. After a
+sample reset, ``run`` = 0 or a BIST run that closes the port after the
+decision, the engine writes back the whole template, so all 16 words hold their
+refined values once the event has left. A close before the decision drops the
+match, and then no event leaves and the template is unchanged.
+
 
 Noise selection
 ===============
@@ -235,6 +241,7 @@ is read back and accumulated if all of these hold:
 
 * no taken crossing of group ``g`` lies in frames ``t-31`` to ``t``
 * ``t-8 >= 0`` counted from the restart
+* group ``g`` got its vector in frame ``t-8``
 * ``update_en`` is 1
 * the group's hold bit is 0
 * the group has no update pending
@@ -244,6 +251,12 @@ A window ``c-8`` to ``c+23`` contains frame ``t-8`` exactly when ``c`` lies in
 frame ``t`` is known, so the eight-frame delay is what lets the unit decide.
 Accumulating each vector as it leaves whitening would add the onset of every
 spike to the covariance.
+
+A word with ``smp_frame`` = 1 in the middle of frame ``f`` leaves the group that
+was cut short, and every group after it, without a vector in that frame. Their
+history slots of frame ``f`` still hold frame ``f-32``, so vector ``f+8`` of
+these groups is not accumulated as noise. Vector ``f-8`` is not accumulated
+either, because its read-back would have come with vector ``f``.
 
 Whether a crossing that was not taken (inside the refractory period, or before
 frame 8) also keeps vectors out of the covariance is free.
@@ -453,9 +466,14 @@ array again, as after a BIST run.
 Resets
 ======
 
-Each domain has its own reset. Every reset asserts asynchronously and releases
-through a two-flop synchronizer in its domain. In test mode the raw pin is used.
-All three resets may overlap.
+Each domain has its own reset, released through a synchronizer in its domain.
+The sample, ring and event-port domains and the write side of the sample FIFO
+take their resets asynchronously. The core, its SRAM enable registers and the
+read side of the sample FIFO take theirs into a first stage with asynchronous
+clear and pass it through two more stages, so the reset asserts just after the
+second clk edge and releases after the third. A reset applied while clk is
+stopped acts once clk runs. In test mode the raw pin is used. All three resets
+may overlap.
 
 .. list-table::
    :header-rows: 1
@@ -479,11 +497,15 @@ All three resets may overlap.
      - 200 ns
      - Two ring_clk cycles pass the release synchronizer.
 
-Each reset is also synchronized into the other side of the sample FIFO with
-asynchronous assertion, so either one flushes both pointers. The SRAM enable
-registers are the exception to asynchronous assertion. They take the reset
-through the synchronizer, so an SRAM access in flight completes and no macro
-input changes inside its hold window.
+Each reset is also synchronized into the other side of the sample FIFO, so
+either one flushes both pointers. Every register that can change an SRAM
+request, grant or address is cleared just after the clk edge at which the SRAM
+enable registers see the reset, and the enable registers take it synchronously
+at the next edge. An SRAM access in flight therefore completes whole, and no
+macro input or wrapper input register changes within a clock cycle. On the
+read side of the sample FIFO the stream level is cleared synchronously at the
+edge where the pointers enter reset, so the words and the stream level that
+the core sees also change only through timed paths.
 
 Restart of the sample port
 --------------------------
@@ -492,7 +514,9 @@ The sample port is open when ``run``, ``cfg_valid`` and ``sweep_done`` are 1,
 no BIST run is busy and both FIFO sides are out of reset. Whenever the port
 closes (core reset, sample reset, ``run`` = 0 or a BIST run), the core clears
 the whitening sums and the channel and group counters, drops every pending
-snippet and releases both engines. When the port is open again, the write side
+snippet and every match not yet decided, and releases both engines. An engine
+whose event has been issued finishes the write-back of its refinement first.
+When the port is open again, the write side
 starts at the first ``smp_frame`` it sees, and that frame is frame 0. No crossing
 before frame 8 is taken and no vector before frame 0 is used as noise, so the
 history left from before the restart is never read. Whether a port close drops
@@ -520,7 +544,8 @@ A reset of one domain alone
    * - smp_rst_n alone
      - Sample capture and both FIFO sides are reset and the sample port
        restarts. A partial vector is discarded and a reserved engine is
-       released. Configuration, status, covariance, coefficients and templates
+       released, after the write-back of a refinement whose event was already
+       issued. Configuration, status, covariance, coefficients and templates
        are kept, and events already in the event queue still leave.
    * - ring_rst_n alone
      - The ring's shadow, its SIBs and its segments return to their reset
@@ -533,7 +558,11 @@ A reset of one domain alone
        copying them. They take their reset values at that snapshot request,
        when no transfer is pending, and the CFG segment reads its reset value
        until then. A ring reset during a transfer therefore leaves the core
-       with exactly the old or the new configuration.
+       with exactly the old configuration or the new one, and the new one
+       always comes with the MEM operation, ``clear_flags`` and ``bist_start``
+       that it carries. Commands act only at the request toggle that issued
+       them, so the second take that follows when ring_rst_n returns the
+       toggle to 0 copies the configuration without them.
 
 No port accepts a transfer while the logic behind it is in reset. Sample words
 are ignored while the port is closed. The ring ignores ``ring_cs`` while
@@ -608,8 +637,10 @@ their done and fail bits.
 
 A run starts at a configuration transfer with ``bist_start`` = 1. The sample port
 closes, and ``bist_session`` runs the enabled controllers in the fixed sessions
-below, skipping sessions with no enabled controller. A session ends when all its
-controllers are done. This is the session-based scheme of the same thesis,
+below, skipping sessions with no enabled controller. The first session starts
+only when both engines are idle, so a refinement whose event was issued before
+the port closed finishes its history reads and template writes first. A session
+ends when all its controllers are done. This is the session-based scheme of the same thesis,
 sections 2.2 and 3.2.1, with sessions fixed in hardware. The controllers run on
 the core clock and the ring only starts and observes them, so the ring path
 length does not affect the test time, and you may keep the segments open
