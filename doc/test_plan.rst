@@ -208,6 +208,19 @@ Runs
        at 10 ns, for shift power. scan_out must not be unknown at the end.
        scan_en rises and falls 2 ns after a clk edge, as the tester drives
        it.
+   * - noise_cut
+     - ``+test=noise_cut``
+     - Six frames cut short by a word with ``smp_frame`` = 1 in place of
+       channel 4g+1, 4g+2 or 4g+3 of groups 3, 17, 38, 0 and 63, and of
+       channel 4g of group 50. Every sample is 0 except one sample of 100 in
+       frame f-32 of the group whose frame f is cut, and a threshold of 255
+       leaves every vector noise. After ``run`` = 0, C[e][e] of each of these
+       groups must read 10000, and its count N must leave out the vectors of
+       frames f-8 and f of every cut that reached the group.
+   * - refine_close
+     - ``+test=refine_close``
+     - Port closes swept across a match that refines its template (see
+       Refinement across a port close).
 
 Probe runs
 ----------
@@ -363,54 +376,61 @@ the configuration, so every ``SIB_Bn`` is open during these sweeps.
        from cycle 17 on, when it is in the queue. After rst_n, or smp_rst_n
        before cycle 17, it must leave whole or not at all, and after rst_n
        ``event_count`` must read 0.
+   * - Commands, ring_clk to core
+     - The update edge of an access with ``run`` = 1 and a COEF write
+       (``op`` = 2, ``mem`` = 13) or ``bist_start`` = 1, placed 0.4, 2.5, 4.7
+       and 6.8 ns after a rising clk edge. ring_rst_n falls 0 to 30 ns after
+       it in 1 ns steps, and for the BIST start also 46 us after it, when the
+       run has ended.
+     - The first access after the reset must show ``port_open`` = 0 with the
+       old word and no BIST run, or ``port_open`` = 1 with the new word or
+       ``bist_done`` = 1. ``bist_busy`` must then be 0, so ``bist_start`` never
+       acts twice. A core reset before each BIST trial clears ``bist_done``.
 
-``model/reset_sweeps.py`` writes the six cases with the model of
-``make_cases.py``, and ``make bench-cases`` runs both. All six run in
+``model/reset_sweeps.py`` writes these seven cases and refine_close with the
+model of ``make_cases.py``, and ``make bench-cases`` runs both. The seven run in
 ``make bench``, with the seeds that ``tb/bench.mk`` gives. The results below
-are from ``make bench`` on the RTL of this change. No trial failed, so there is
-no miss to list.
+are from ``make bench`` (8 jobs) at commit 85a6375. No trial failed, so there
+is no miss to list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 10 38 10
+   :widths: 22 24 10 44
 
    * - Run
      - Resets
      - Trials
      - Outcome
-     - Time
    * - ring_reset_cfg
      - ring_rst_n
      - 384
      - old configuration 3, new 381
-     - 27 s
    * - reset_sweep_cfg
      - rst_n, smp_rst_n, all three
      - 1,152
      - new 384 and 384, reset configuration 384
-     - 70 s
    * - reset_sweep_write
      - each alone and all three
      - 1,536
-     - the write was lost 38 times after rst_n, 21 after ring_rst_n and 39
+     - the write was lost 22 times after rst_n, 2 after ring_rst_n and 23
        after all three, never after smp_rst_n
-     - 155 s
    * - reset_sweep_read
      - each alone and all three
      - 1,536
      - every read completed or was read again correctly
-     - 105 s
    * - reset_sweep_fifo
      - each alone and all three
      - 512
      - every history word as the model gives it
-     - 47 s
    * - reset_sweep_event
      - each alone and all three
      - 128
-     - 37 of 96 events lost, 15 after rst_n, 15 after all three and 7 after
-       smp_rst_n up to cycle 14; no broken word
-     - 94 s
+     - 36 of 96 events lost by their resets, no broken word
+   * - ring_reset_command
+     - ring_rst_n
+     - 504
+     - nothing arrived 21 and 21, everything 227 and 235 (host write, BIST
+       start), never one without the other
 
 ``make ring-reset-fault`` shows that the configuration check fails on a bad
 ring. It builds the bench on a copy of the RTL patched with
@@ -421,12 +441,73 @@ configuration that is neither the old nor the new one. On this change 156 of
 the 384 trials failed, the core holding the reset value in every CFG field
 together with the new BIST enables.
 
+``make ring-command-fault`` builds the bench on a copy of the RTL patched with
+``tests/faults/ring_commands_every_take.patch``, in which the core fires the
+commands at every take, and runs ring_reset_command. The target passes only
+when the run fails with a BIST start that acted twice. On this change the four
+late BIST trials with a rising request toggle failed. On the RTL of release
+1.0 the run itself failed 318 of its 504 trials, with the port open and the
+write or the BIST run missing.
+
 The RTL has no delays, so the simulator orders a reset and a clock edge of the
 same time step, and all bits of a register see the reset at the same moment.
 The sweeps therefore show a register that takes a wrong source, as the fault
 patch does, but not one whose bits are split by skew. The old configuration
 comes back only when the reset falls before the first clk edge that samples a
-rising request, in 2 to 4 trials of each seed.
+rising request, in 2 to 4 trials of each seed. For the same reason the sweeps
+cannot show a request that a reset switches within a clock cycle, and the
+structural check of ``make check-sram-inputs`` covers that case (see Review
+findings, C2).
+
+Refinement across a port close
+------------------------------
+
+The refine_close run closes the sample port around the decision of a match
+that refines its template, in three sweeps: smp_rst_n at its minimum length,
+``run`` = 0, and ``bist_start`` with only the S2 controllers enabled.
+Coefficients are 256 on the diagonal, ``refine_en`` is 1, no hold bit is set
+and ``accept`` is 6000. Each trial places one spike on its own group and
+template of engine 0, closes the port a swept time after the snippet's last
+word, sets ``run`` = 0 and reads back the 16 words of that template. A trial
+passes when its event left and all 16 words hold their refined values, or when
+no event left and all 16 words hold their loaded values. Anything else fails
+with the trial's name, its event count and the number of refined, old and
+other words.
+
+The trials step by 1.25 core cycles, so they meet four phases of clk. The
+sample reset is timed from the falling smp_clk edge that captures the last
+word, and a ring command by its update edge from the drive of that word. To
+place an update edge, the bench starts the access in the ring cycle that puts
+the edge less than one period early and stretches every low phase of ring_clk
+up to it by an equal share of the rest, which stays below 0.5% of the period.
+A trial whose update edge misses its time by more than 10 ps fails. The
+figures of the mended RTL are from ``make bench`` at commit 85a6375, and those
+of release 1.0 from the same bench built on the RTL of commit 7c91f63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 30 26
+
+   * - Close
+     - Window
+     - Trials
+     - Release 1.0
+     - Now
+   * - smp_rst_n
+     - 100 to 334 ns
+     - 23
+     - 17 fail (121 to 291 ns), the event with 0, 4, 8 or 12 words refined
+     - 22 refined with the event, 1 kept without it
+   * - ``run`` = 0
+     - 100 to 387 ns
+     - 28
+     - 17 fail (132 to 302 ns)
+     - 25 refined, 3 kept
+   * - ``bist_start`` (S2)
+     - 0 to 383 ns
+     - 37
+     - 13 fail (138 to 266 ns)
+     - 24 refined, 13 kept
 
 
 Figures
@@ -503,10 +584,12 @@ Review findings
    * - C1 refractory of 40 leaves noise vectors and updates run
      - update, workload
      - 
-   * - C2 no asynchronous reset on registers that drive SRAM inputs
+   * - C2 no asynchronous reset on registers that drive SRAM inputs, and no
+       register cleared by another reset in the cone of a register that
+       samples an SRAM request, grant, address or data
      - resets_fifo
-     - ``make check-sram-inputs`` on the synthesized netlist, gate-level runs
-       from random starts
+     - ``make check-sram-inputs`` (both rules) on the synthesized netlist,
+       gate-level runs from random starts
    * - C3 sample reset mid-vector realigns whitening and releases engines
      - resets, resets_fifo
      - 
