@@ -26,3 +26,73 @@ Checked: ``make lint`` clean; ``make bench`` on the RTL passed all 8 runs
 (trigger latency 25 cycles, 0 dropped samples in the workload), run bench_9.
 The layout runs route_9 to route_11 and the sign-off signoff_11 start from
 this RTL.
+
+Repairs after release 1.0
+-------------------------
+
+Five faults of release 1.0 (commit 7c91f63), each reached by legal input, were
+mended in one change of the RTL. Each has a test that fails on the RTL of
+release 1.0 and passes on the mended RTL. The bench figures below are from the
+test's own run on each RTL, and all of them passed together in ``make bench``
+at commit 85a6375 (20 of 20 runs, trigger latency 24 cycles, 0 dropped
+samples).
+
+Commands lost at a ring reset. ``xfer_cmd_q`` took ring_rst_n asynchronously,
+while the shadow and ``xfer_cfg_q`` keep their values until the snapshot
+request, so a ring reset that fell 1 to 23 ns after the update edge, with the
+core's synchronizer already holding the toggle, let the core take the
+configuration (``run`` = 1) without its MEM operation or ``bist_start``. Now
+``xfer_cmd_q`` changes only when the ring issues a transfer or clears it with
+the flags, and a flop of the toggle level at each transfer lets the core fire
+the commands only at the toggle that issued them. The second take that follows
+when the reset returns ``request_q`` to 0 copies the configuration alone.
+ring_reset_command failed 318 of its 504 trials on release 1.0 and passes all
+of them now. ``make ring-command-fault`` shows its check for a command that
+acts twice failing on a ring that fires the commands at every take.
+
+Refinement cut by a port close. While ``stream_on`` was 0, the match engine
+cleared ``busy`` and ``refine_go`` during the write-back, and the read tags and
+``refined_ready`` with ``stream_on``, although the event was already out. The
+engine now keeps running while ``refine_go`` is set, and the BIST sequencer
+starts its first session only when both engines are idle, because the
+write-back reads the snippet again from the history, which session S2 takes.
+refine_close failed 47 of its 88 trials on release 1.0, with 0, 4, 8 or 12 of
+16 words refined after the event, and passes all of them now.
+
+Noise from a cut frame. Detection chose the noise read of slot ``t-8`` from the
+group's own vector count, and the slot of a frame that a word with
+``smp_frame`` = 1 cut short still held frame ``f-32``. Whitening now keeps, for
+each of the last eight frames, how many groups got a vector, and each vector
+carries whether its group got vector ``t-8``; detection reports noise only
+then. The reference model had the same fault and was mended with it. noise_cut
+read C[e][e] = 20000 in all six cut groups on release 1.0 and reads 10000 now.
+
+Requests switched by a reset within a cycle. The core reset and the FIFO
+read-side reset asserted asynchronously, so registers outside the reset (the
+SRAM wrappers' input registers and ``host_access.state_q`` among them) could
+sample a request, grant or address that the reset was switching. The core,
+its SRAM enables and the FIFO read side now take their resets from chains on
+clk whose first stage alone has an asynchronous clear (``sync_reset_edge``),
+so they assert just after a clk edge; the core and the enables share one
+chain. The FIFO's stream level takes a synchronous clear from the chain, and
+its pointers an asynchronous clear from a register one edge later, so the
+words and the stream close reach the core through timed paths. A reset while
+clk is stopped acts once clk runs, which bench run resets_fifo checks. ``make
+check-sram-inputs`` now also traces the cone of every register that samples an
+SRAM request, grant, address or data; on release 1.0's RTL it found 431
+registers in 127 groups, cleared by another reset, reaching 1,445 samplers,
+and it passes now. ``tests/faults/core_reset_async_assert.patch`` makes it fail
+again (430 registers reaching 1,399 samplers).
+
+Left as found. A ring reset reloads the shadows at its first ring_clk edge
+while the ring requests its snapshot, which at the 10 MHz ring clock comes
+after the core's take of a pending transfer. After a sample reset the FIFO's
+write pointer returns to 0 before the read side's reset asserts; if the two
+synchronizers resolve that moment a cycle apart, the core can take one stale
+word just before the port closes, inside a vector that the close discards.
+The refractory and noise-clear counts of detection count a group's vectors, so
+after a cut frame they lag by one frame, which the interface leaves free.
+Static timing does not follow a flop's clear-to-output arc, so the paths from
+the reset chains through the cleared registers are not timed; the wrappers'
+enables take the reset at the following edge, and the FIFO's stream level is
+cleared through a timed path.
