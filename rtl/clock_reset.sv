@@ -21,7 +21,6 @@ module clock_reset (
   output logic       rst_ring_n,
   output logic       rst_evt_n,
   output logic       rst_fifo_wr_n,
-  output logic       rst_fifo_rd_early_n,
   output logic       rst_fifo_rd_n
 );
 
@@ -79,16 +78,7 @@ module clock_reset (
 
   assign rst_sram_n = rst_core_n;
 
-  // FIFO read side, with the stream level cleared synchronously one edge ahead of the pointers
-  // The delay is a register after the chain, so that every stage of the chain feeds only the next.
-  logic fifo_rd_delay_q;
-
-  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_rd_early_n));
-
-  always_ff @(posedge clk_group[2]) begin
-    fifo_rd_delay_q <= rst_fifo_rd_early_n;
-  end
-
-  assign rst_fifo_rd_n = test_mode ? either_smp_rst_n : fifo_rd_delay_q;
+  // FIFO read side
+  sync_reset_edge u_sync_fifo_rd (.clk(clk_group[2]), .arst_n(either_smp_rst_n), .test_mode(test_mode), .rst_n(rst_fifo_rd_n));
 
 endmodule

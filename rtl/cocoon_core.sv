@@ -36,7 +36,6 @@ module cocoon_core
   logic       rst_ring_n;
   logic       rst_evt_n;
   logic       rst_fifo_wr_n;
-  logic       rst_fifo_rd_early_n;
   logic       rst_fifo_rd_n;
 
   clock_reset u_clock_reset (
@@ -58,7 +57,6 @@ module cocoon_core
     .rst_ring_n    (rst_ring_n),
     .rst_evt_n     (rst_evt_n),
     .rst_fifo_wr_n (rst_fifo_wr_n),
-    .rst_fifo_rd_early_n (rst_fifo_rd_early_n),
     .rst_fifo_rd_n (rst_fifo_rd_n)
   );
 
@@ -94,7 +92,6 @@ module cocoon_core
     .smp_valid     (smp_valid),
     .smp_data      (smp_data),
     .clk           (clk_group[2]),
-    .rst_fifo_rd_early_n (rst_fifo_rd_early_n),
     .rst_fifo_rd_n (rst_fifo_rd_n),
     .rst_core_n    (rst_core_n),
     .port_enable   (port_enable),

@@ -7,7 +7,6 @@ module ingress (
   input  logic        smp_valid,
   input  logic [11:0] smp_data,
   input  logic        clk,
-  input  logic        rst_fifo_rd_early_n,
   input  logic        rst_fifo_rd_n,
   input  logic        rst_core_n,
   input  logic        port_enable,
@@ -107,28 +106,22 @@ module ingress (
   logic [3:0] read_next;
 
   assign fifo_empty = (read_gray == write_gray_at_read);
-  assign word_valid = stream_q && !fifo_empty;
+  // Gate the outputs to the core with the reset itself
+  // The reset leaves its chain just after a clk edge, so the gate closes them through a timed path
+  // in the cycle where the clear of the read side, which static timing does not follow, takes effect.
+  assign word_valid = stream_q && rst_fifo_rd_n && !fifo_empty;
   assign read_enable = !fifo_empty && (!stream_q || word_ready);
   assign read_next = read_binary + 4'd1;
   assign {word_frame, word_data} = entry[read_binary[2:0]];
-  assign stream_on = stream_q;
-
-  // Close the stream with a synchronous clear at the edge where the rest of the read side enters
-  // reset. The outputs to the core then fall through timed paths, and whatever the asynchronous
-  // clear of the pointers does in that cycle is masked by stream_q.
-  always_ff @(posedge clk) begin
-    if (!rst_fifo_rd_early_n) begin
-      stream_q <= 1'b0;
-    end else begin
-      stream_q <= port_enable;
-    end
-  end
+  assign stream_on = stream_q && rst_fifo_rd_n;
 
   always_ff @(posedge clk or negedge rst_fifo_rd_n) begin
     if (!rst_fifo_rd_n) begin
+      stream_q <= 1'b0;
       read_binary <= 4'd0;
       read_gray <= 4'd0;
     end else begin
+      stream_q <= port_enable;
       if (read_enable) begin
         read_binary <= read_next;
         read_gray <= read_next ^ (read_next >> 1);
@@ -160,7 +153,7 @@ module ingress (
     if (!rst_core_n) begin
       overflow <= 1'b0;
     end else begin
-      overflow <= (overflow && !clear_flags) || (overflow_toggle_sync != overflow_toggle_seen);
+      overflow <= (overflow && !clear_flags) || (rst_fifo_rd_n && (overflow_toggle_sync != overflow_toggle_seen));
     end
   end
 

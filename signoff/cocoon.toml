@@ -180,9 +180,9 @@ reason = "FIFO words are read only after the write pointer that covers them has 
 # Sample port enable into the write side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_ingress.stream_on"]
+from = ["u_core.u_ingress.stream_q"]
 to = ["u_core.u_ingress.u_sync_enable.stage1_q"]
-reason = "the registered level that opens the sample port (stream_q, named stream_on after synthesis: run, cfg_valid, sweep_done, no BIST run), taken into smp_clk through a two-flop synchronizer"
+reason = "the registered level that opens the sample port (stream_q: run, cfg_valid, sweep_done, no BIST run), taken into smp_clk through a two-flop synchronizer"
 
 # Control ring handshakes between ring_clk and the core clock
 [[crossing]]
