@@ -502,10 +502,10 @@ either one flushes both pointers. Every register that can change an SRAM
 request, grant or address is cleared just after the clk edge at which the SRAM
 enable registers see the reset, and the enable registers take it synchronously
 at the next edge. An SRAM access in flight therefore completes whole, and no
-macro input or wrapper input register changes within a clock cycle. On the
-read side of the sample FIFO the stream level is cleared synchronously at the
-edge where the pointers enter reset, so the words and the stream level that
-the core sees also change only through timed paths.
+macro input or wrapper input register changes within a clock cycle. The read
+side of the sample FIFO gates its stream level, its word valid and its overflow
+event with its own reset, which leaves the chain just after a clk edge, so what
+the core sees of the FIFO also changes only through timed paths.
 
 Restart of the sample port
 --------------------------

@@ -390,7 +390,7 @@ the configuration, so every ``SIB_Bn`` is open during these sweeps.
 ``model/reset_sweeps.py`` writes these seven cases and refine_close with the
 model of ``make_cases.py``, and ``make bench-cases`` runs both. The seven run in
 ``make bench``, with the seeds that ``tb/bench.mk`` gives. The results below
-are from ``make bench`` (8 jobs) at commit 85a6375. No trial failed, so there
+are from ``make bench`` (8 jobs) at commit a189bbd. No trial failed, so there
 is no miss to list.
 
 .. list-table::
@@ -481,7 +481,7 @@ place an update edge, the bench starts the access in the ring cycle that puts
 the edge less than one period early and stretches every low phase of ring_clk
 up to it by an equal share of the rest, which stays below 0.5% of the period.
 A trial whose update edge misses its time by more than 10 ps fails. The
-figures of the mended RTL are from ``make bench`` at commit 85a6375, and those
+figures of the mended RTL are from ``make bench`` at commit a189bbd, and those
 of release 1.0 from the same bench built on the RTL of commit 7c91f63.
 
 .. list-table::

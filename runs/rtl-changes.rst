@@ -34,7 +34,7 @@ Five faults of release 1.0 (commit 7c91f63), each reached by legal input, were
 mended in one change of the RTL. Each has a test that fails on the RTL of
 release 1.0 and passes on the mended RTL. The bench figures below are from the
 test's own run on each RTL, and all of them passed together in ``make bench``
-at commit 85a6375 (20 of 20 runs, trigger latency 24 cycles, 0 dropped
+at commit a189bbd (20 of 20 runs, trigger latency 24 cycles, 0 dropped
 samples).
 
 Commands lost at a ring reset. ``xfer_cmd_q`` took ring_rst_n asynchronously,
@@ -74,22 +74,31 @@ sample a request, grant or address that the reset was switching. The core,
 its SRAM enables and the FIFO read side now take their resets from chains on
 clk whose first stage alone has an asynchronous clear (``sync_reset_edge``),
 so they assert just after a clk edge; the core and the enables share one
-chain. The FIFO's stream level takes a synchronous clear from the chain, and
-its pointers an asynchronous clear from a register one edge later, so the
-words and the stream close reach the core through timed paths. A reset while
+chain. The FIFO's read side gates ``stream_on``, ``word_valid`` and its
+overflow compare with its reset, the chain's last stage, so the outputs close
+through timed paths in the cycle where the clear takes effect. A reset while
 clk is stopped acts once clk runs, which bench run resets_fifo checks. ``make
 check-sram-inputs`` now also traces the cone of every register that samples an
 SRAM request, grant, address or data; on release 1.0's RTL it found 431
 registers in 127 groups, cleared by another reset, reaching 1,445 samplers,
 and it passes now. ``tests/faults/core_reset_async_assert.patch`` makes it fail
-again (430 registers reaching 1,399 samplers).
+again (432 registers in 128 groups reaching 1,445 samplers at commit a189bbd).
+
+A first form of the read side, with the stream level cleared from the chain
+and the pointers from a register one edge later, was replaced before any
+layout: it let a sample reset set ``overflow`` whenever the write side's
+overflow toggle was 1, because the synchronized toggle returned to 0 a cycle
+before the read side's clear.
 
 Left as found. A ring reset reloads the shadows at its first ring_clk edge
 while the ring requests its snapshot, which at the 10 MHz ring clock comes
 after the core's take of a pending transfer. After a sample reset the FIFO's
-write pointer returns to 0 before the read side's reset asserts; if the two
-synchronizers resolve that moment a cycle apart, the core can take one stale
-word just before the port closes, inside a vector that the close discards.
+write pointer and overflow toggle return to 0 before the read side's reset
+asserts, and the read side's gate closes in the cycle in which their
+synchronized copies can first change. If the pointer's synchronizer and the
+reset chain resolve that moment a cycle apart, the core can take one stale
+word just before the port closes, inside a vector that the close discards, and
+``overflow`` can be set if the toggle was 1.
 The refractory and noise-clear counts of detection count a group's vectors, so
 after a cut frame they lag by one frame, which the interface leaves free.
 Static timing does not follow a flop's clear-to-output arc, so the paths from
