@@ -6,7 +6,8 @@
 $(eval $(call stage,4_1_cts,$(FLOW_BUILD)/3_4_scan.odb,cts,))
 $(eval $(call stage,4_2_hold,$(FLOW_BUILD)/4_1_cts.odb,hold,))
 $(eval $(call stage,5_1_global_route_setup,$(FLOW_BUILD)/4_2_hold.odb,global_route,))
-$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/5_1_global_route_setup.odb,global_route_hold,))
+$(eval $(call stage,5_1_global_route_fill,$(FLOW_BUILD)/5_1_global_route_setup.odb,global_route_hold,))
+$(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/5_1_global_route_fill.odb,global_route_clocks,))
 $(eval $(call stage,5_1_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route,-gui))
 $(eval $(call stage,6_final,$(FLOW_BUILD)/5_4_eco_hold.odb,finish,))
 $(FLOW_BUILD)/6_final.odb: flow/net_names.tcl
@@ -42,7 +43,7 @@ $(FLOW_BUILD)/5_4_eco_hold.odb: $(FLOW_BUILD)/5_3_eco_final.odb $(ECO_DEPS)
 $(FLOW_BUILD)/4_1_cts.odb: constraints/capture.sdc constraints/shift.sdc
 $(FLOW_BUILD)/4_2_hold.odb: constraints/capture.sdc constraints/shift.sdc
 $(FLOW_BUILD)/5_1_global_route_setup.odb: constraints/capture.sdc flow/layer_rc.tcl
-$(FLOW_BUILD)/5_1_global_route.odb: constraints/capture.sdc flow/layer_rc.tcl
+$(FLOW_BUILD)/5_1_global_route_fill.odb: constraints/capture.sdc flow/layer_rc.tcl
 
 # Supply feed points for signoff/cocoon.toml, from the grid database
 .PHONY: supply-sources

@@ -110,26 +110,6 @@ filler_placement $fill_masters
 check_placement -verbose
 global_connect
 
-# Route every net again, the clock nets first
-# The detailed route follows this route's guides, so the clock trunks cross the middle macro
-# rows straight (route_clocks_first in setup.tcl). The global router then holds only the
-# other nets in memory, and the antenna repair stopped with a crash when it gave a diode to a
-# clock net that it did not hold (smoke run on signoff_26's setup database), so this route
-# comes last, after the antenna repair on the route of every net at once. The detailed
-# route's antenna repair takes what this route changes.
-# FastRoute's maze router can stop on an index it cannot find in a net's tree (GRT-0172, on the
-# clock nets of the run at commit a189bbd), as its rip-up rounds can with GRT-0228; the route is
-# then tried again with another random seed, as in the first global route.
-set attempt 0
-while {[catch {route_clocks_first -allow_congestion -congestion_iterations 30 -verbose \
-                 -congestion_report_file $reports/5_1_global_route.clocks_first.rpt} message]} {
-  incr attempt
-  if {$attempt > 3 || ![regexp {GRT-0(172|22[89])} $message]} {
-    utl::error FLW 51 "clock-first global route failed: $message"
-  }
-  puts "flow: clock-first global route stopped ($message), trying again with seed $attempt"
-  set_global_routing_random -seed $attempt
-}
-
-# Save the globally routed, filled database; detailed routing starts from it
-write_db $build/5_1_global_route.odb
+# Save the repaired, filled database; the route of every net again, the clock nets first,
+# runs in a session of its own (flow/global_route_clocks.tcl)
+write_db $build/5_1_global_route_fill.odb

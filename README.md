@@ -147,7 +147,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make ci` | the test command: lint, the shift-phase proof, the bench with coverage and mutants under `signoff`, the flow through global placement, the early sign-off of the placed database and the SRAM input check |
 | `make bench` | all bench runs on the RTL with Verilator: the functional runs, the reset sweeps (every reset in every core cycle of each transfer between clocks, and ring resets after a command), the port closes across a refinement, the cut frames and the probe runs (a stuck SRAM bit for BIST, the shift group enables edge by edge) |
 | `make bench-probes`, `make ring-reset-fault`, `make ring-command-fault`, `make bench-stuck-fault`, `make bench-shift-fault` | the probe runs alone, and each new bench check run on a faulty RTL copy, where it must fail |
-| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_1_cts` repairs setup and hold with the slow corner alone and `4_2_hold` hold with the fast corner alone; the global route is `5_1_global_route_setup` (slow corner: route, slew, capacitance, setup and hold repair) and `5_1_global_route` (fast-corner hold, then every net routed again with the clock nets first, antennas and fill), and `5_1_route` the detailed route. Estimates take the layer values of `flow/layer_rc.tcl` (`make layer-rc`, fitted to a route's extraction). `make eco` runs the scripted ECO on the routed database in four sessions, `5_2_eco_slow` (slow-corner slew, capacitance, setup and hold on extracted wires, in func and capture), `5_2_eco` (fast-corner hold in every mode, then the route of the changed nets), `5_3_eco_final` (slew, capacitance, then func and capture setup at the slow corner on the final wires, in rounds of fixes, routes and extraction; it lists each delay cell on a path still under the margin with the slow gain of the next smaller cell) and `5_4_eco_hold` (those swaps where the cell's hold slack at the fast corner stays at 0.04 ns or more in every mode, then hold at the fast corner in every mode on the final wires, in the same rounds). Each route lays only the changed nets again; every other net keeps its wires. `6_final` is written from `5_4_eco_hold` |
+| `make synth`, `make floorplan`, `make place`, `make scan`, `make cts`, `make hold`, `make route`, `make final`, `make gds` | the flow stages, each saving a database under `build/cocoon/`: `4_1_cts` repairs setup and hold with the slow corner alone and `4_2_hold` hold with the fast corner alone; the global route is `5_1_global_route_setup` (slow corner: route, slew, capacitance, setup and hold repair) `5_1_global_route_fill` (fast-corner hold, the route of every net, antennas and fill) and `5_1_global_route` (every net routed again with the clock nets first, in a session of its own), and `5_1_route` the detailed route. Estimates take the layer values of `flow/layer_rc.tcl` (`make layer-rc`, fitted to a route's extraction). `make eco` runs the scripted ECO on the routed database in four sessions, `5_2_eco_slow` (slow-corner slew, capacitance, setup and hold on extracted wires, in func and capture), `5_2_eco` (fast-corner hold in every mode, then the route of the changed nets), `5_3_eco_final` (slew, capacitance, then func and capture setup at the slow corner on the final wires, in rounds of fixes, routes and extraction; it lists each delay cell on a path still under the margin with the slow gain of the next smaller cell) and `5_4_eco_hold` (those swaps where the cell's hold slack at the fast corner stays at 0.04 ns or more in every mode, then hold at the fast corner in every mode on the final wires, in the same rounds). Each route lays only the changed nets again; every other net keeps its wires. `6_final` is written from `5_4_eco_hold` |
 | `flow/mode_report.tcl` | one stage's timing in every mode with one corner loaded (`MODE_STAGE`, `MODE_CORNER`), as sign-off times it |
 | `make supply-sources` | the feed points of the drop analysis, for `[power] sources` in `signoff/cocoon.toml` |
 | `make signoff` | everything to GDS, then `signoff run signoff/cocoon.toml`, its shift and BIST power variants, and the own checks on the final netlist, side by side (`SIGNOFF_JOBS`), each with a log in `build/signoff/logs`; `RECORD=--record` renews `runs/signoff.csv` |
