@@ -611,10 +611,10 @@ Coverage
 ========
 
 ``signoff run signoff/cocoon.toml --only coverage`` counts the lines and
-branches of the RTL that the eight runs reach together, against 90% of each.
-The runs reach 98.9% of the lines (1,213 of 1,226) and 98.4% of the
-branches (540 of 549). The items that no run reaches are listed
-below with the reason.
+branches of the RTL that the nine runs of ``design.json`` reach together,
+against 90% of each. In the function step of the CI run at commit 5e6bfac they
+reached 99.0% of the lines (1,243 of 1,256) and 98.2% of the branches (556 of
+566). The items that no run reaches are listed below with the reason.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +631,12 @@ below with the reason.
      - ``default`` of the owner case
      - The owner register holds six codes in three bits and is reset
        synchronously to ``OWN_FUNC``, so the two other codes never occur.
-   * - ``detect.sv:184``, ``192``, ``238``, ``241``, ``242``
+   * - ``bist_session.sv:76``
+     - A BIST run that waits for a busy engine
+     - Only refine_close starts a BIST run while an engine writes back a
+       refinement, and it runs 110 s, beyond the 40 s that sign-off's runs
+       may take together, so it is not one of them. ``make bench`` runs it.
+   * - ``detect.sv:189``, ``197``, ``243``, ``246``, ``247``
      - A reservation that waits for its engine, and the late start of a
        waiting snippet
      - At the specified sample rate an engine has finished a group's snippet
@@ -639,7 +644,7 @@ below with the reason.
        (61 core cycles) later. Even the workload run, in which every group of
        an engine completes a snippet in the same frame, never makes a
        reservation wait. The interface allows for it as contention.
-   * - ``match_engine.sv:195``
+   * - ``match_engine.sv:202``
      - A vector of the watched group in another slot, outside an
        acknowledgment
      - It follows only from the late start of a waiting snippet.
@@ -652,7 +657,7 @@ below with the reason.
 
 The negative saturation of ``W`` (update run) and an update that arrives
 during a core reset (resets run) were added to reach ``coef_update.sv:311``
-and ``ring.sv:237``.
+and ``ring.sv:246``.
 
 
 What the RTL runs do not cover
