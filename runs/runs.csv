@@ -98,3 +98,7 @@ swap_37,7c91f63,trial: the final and hold ECO sessions again on eco_36's final d
 route_28,7c91f63,layout chain of signoff_28 from an empty build (14 threads),-1.060,,0.150,0,0,,"same as route_27 figure for figure (no input of these stages changed): global route func -4.017 before repair, -1.060 after; hold session +0.150 fast; GRT-0183, every net again, clock nets first; detailed route 0 violations, 253 antenna nets to 0 in two rounds"
 eco_37,7c91f63,ECO of signoff_28,0.096,,0.089,,0,,"slow, fast and final sessions as eco_36 (final: -0.328, -0.052, -0.013 in rounds 1 to 3, no stage to mend); final session listed 7 delay-cell swaps; hold session took hold64192 sd3 to sd2 (own hold +0.999 fast in every mode), 2 nets routed, 0 violations; hold +0.098/+0.089/+0.089 fast"
 signoff_28,7c91f63,sign-off (clean run from an empty build; every stage and the sign-off at one commit),0.096,0,0.089,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.096 slow (write_macro[1] into g_mem[9] a_din_q[11]), capture +1.399, shift +1.646; hold +0.089 fast (capture, shift); capture port skew 0.996 ns; IR 0.332% at 86.2 mW; shift and BIST variants and every own step passed"
+probe29,f214c95,probe: the clock-first global route from the saved database before it in a new session (14 threads),,,,0,,,"in the hold session of the run at a189bbd FastRoute stopped on the clock-first route with GRT-0172 at gcell (271, 191) for every seed, and with GRT-0171 with diodes alone; from the saved database in a new session it routed 1,872 clock nets, then 84,689 others, 0 overflow"
+route_29,f214c95,trial layout chain of the RTL repairs (stages to the global route's setup session at a189bbd; 14 threads),-0.101,,0.150,0,0,,"global route func -3.895 before repair, -0.680 after repair_design, -0.101 after repair_timing; hold session +0.150 fast; clock-first route in its own session (1,872 clock nets, then 84,689 others, 0 overflow); detailed route 0 violations, 239 antenna nets to 0 in two rounds"
+eco_38,f214c95,ECO of trial signoff_29,0.100,,0.084,,0,,"slow session: func -0.543 extracted, +0.113 on the estimates of 137 changed nets; fast session: one hold buffer (capture +0.027 to +0.085), 193 nets' wires changed, 0 violations; final session: 2 pins mended, func +0.100 and capture +0.552 in round 1, no swap; hold session: +0.090/+0.084/+0.084 fast, nothing to repair"
+signoff_29,f214c95,trial sign-off of the RTL repairs (not one run at one commit: stages to the global route's setup session built at a189bbd),0.100,0,0.084,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.100 slow (g_mem[11] owner_q to a_wen_q), capture +2.087, recovery +0.552, shift +1.667; hold +0.084 fast (capture, shift); capture port skew 1.062 ns; IR 0.329% at 87.3 mW; 2,119 hold buffers (2.6%); shift and BIST variants and every own step passed"

@@ -28,19 +28,45 @@ output after the main run, also ended in SIGNOFF PASS (31 checks passed,
 record 23 of 23 figures equal to `runs/signoff.csv`; frozen, rebuilt and
 levels not applicable).
 
+**The RTL on main is no longer release 1.0's.** Five faults of release 1.0
+were mended after it (see RTL freeze below). Their first layout, trial run
+signoff_29, ended in SIGNOFF PASS with every own step passing (func setup
++0.100 ns, hold +0.084 ns, capture port skew 1.062 ns; `runs/signoff.rst`).
+It is not a run of record: its stages up to the global route's setup session
+were built at commit a189bbd and the rest at commit f214c95, which moved the
+clock-first global route into a stage of its own after FastRoute stopped on
+it. The next release needs `make signoff` from an empty build folder at one
+commit, then the release run, `make views` and the generated tables. Until
+then, release 1.0 is the released layout, and the picture, the table below,
+`runs/signoff.csv`, `doc/pinout.rst` and `doc/handoff_figures.rst` are its
+own.
+
 ## RTL freeze
 
 The RTL was frozen at commit 81bc6dc, with a die of 3.918 x 2.424 mm and a
 core of 3.198 x 1.705 mm at 52.1% utilization (`scripts/check_floorplan.py`,
-run place_5). One change followed, with a reason: the ring's shadow registers
-and its transfer flag no longer take the ring reset (commit a6b6e23), so a
-`ring_rst_n` during a configuration transfer leaves the core with exactly the
-old or the new configuration, as `doc/interface.rst` states; the reset sweeps
-of the bench check it in every core cycle of the transfer.
+run place_5). Changes followed, each with a reason. Before release 1.0, the
+ring's shadow registers and its transfer flag stopped taking the ring reset
+(commit a6b6e23), so a `ring_rst_n` during a configuration transfer leaves the
+core with exactly the old or the new configuration. After release 1.0, five
+faults that legal input reaches were mended, each with a bench run or check
+that fails on release 1.0's RTL (`runs/rtl-changes.rst`, section Repairs after
+release 1.0; RTL as of commit a189bbd):
+
+- a ring reset just after an update no longer drops the transfer's MEM
+  operation or `bist_start` (bench run ring_reset_command);
+- a port close after a reported match no longer cuts its refinement, and a
+  BIST run waits for idle engines (refine_close);
+- the missing vector of a cut frame is not taken as noise (noise_cut);
+- the core, its SRAM enables and the FIFO read side assert their resets at a
+  clk edge, so no reset switches an SRAM request, grant or address within a
+  cycle (`make check-sram-inputs`, with its new rule for the registers that
+  sample them).
 
 ## Targets and results
 
-Unless a row says otherwise, figures come from sign-off run signoff_28:
+These are release 1.0's figures, of the RTL before the repairs. Unless a row
+says otherwise, figures come from sign-off run signoff_28:
 `make THREADS=14 SIGNOFF_JOBS=4 RECORD=--record signoff` from an empty build
 folder, every stage and the sign-off steps at commit 7c91f63
 (`runs/signoff.rst`).
@@ -77,6 +103,14 @@ nominal capacitance times 1.12 and 0.88.
 
 ## Status
 
+The five repairs after release 1.0 and their bench runs are in
+`runs/rtl-changes.rst`; the trial layout of them, signoff_29, is described in
+`runs/routing.rst` and `runs/signoff.rst`. Its flow took 1 hour 29 minutes of
+stage time to the GDS, against 3 hours 28 minutes for signoff_28's, because the
+global route's repairs and the ECO's final rounds converged at once: func
+setup read -0.101 ns after the global route's repair and +0.100 ns in the
+ECO's first final round. The rest of this section is release 1.0's.
+
 Run signoff_28 signed the chip off. Its chain (route_28 and eco_37 in
 `runs/routing.rst`) brings together the closure work since signoff_25, the
 earlier release candidate, whose func setup missed by 0.241 ns:
@@ -103,7 +137,7 @@ earlier release candidate, whose func setup missed by 0.241 ns:
   had sized on the global route's clock arrivals; in signoff_28 one of them,
   `hold64192`, went from `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd2_1`.
 
-The RTL was not changed: the host access path that failed in signoff_25 reads
+For signoff_28 the RTL was not changed: the host access path that failed in signoff_25 reads
 +0.16 ns in trial swap_37 and is not the worst, and the worst func path
 (+0.096 ns) runs from the history unit into an SRAM's write data register,
 which a copy of the host access register per engine would not touch. The
