@@ -106,10 +106,10 @@ nominal capacitance times 1.12 and 0.88.
 The five repairs after release 1.0 and their bench runs are in
 `runs/rtl-changes.rst`; the trial layout of them, signoff_29, is described in
 `runs/routing.rst` and `runs/signoff.rst`. Its flow took 1 hour 29 minutes of
-stage time to the GDS, against 3 hours 28 minutes for signoff_28's, because the
-global route's repairs and the ECO's final rounds converged at once: func
-setup read -0.101 ns after the global route's repair and +0.100 ns in the
-ECO's first final round. The rest of this section is release 1.0's.
+stage time to the GDS, against 3 hours 28 minutes for signoff_28's. Func setup
+read -0.101 ns after the global route's repair (route_28: -1.060 ns) and
++0.100 ns in the ECO's first final round, where eco_37 needed three rounds.
+The rest of this section is release 1.0's.
 
 Run signoff_28 signed the chip off. Its chain (route_28 and eco_37 in
 `runs/routing.rst`) brings together the closure work since signoff_25, the
