@@ -194,10 +194,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input, and no register that samples an SRAM request, grant, address or data has one in its cone that another reset clears asynchronously |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit 43bf536, with an empty HOME,
-passed all six steps on 2 threads at low priority beside the full build of
-signoff_28: function 1,864 s, flow through global placement 598 s, early
-sign-off 172 s, SRAM input check 19 s. Later commits change only records and
+A run of `.ci/run` on a clean checkout of commit c4fb989, with an empty HOME,
+passed all six steps on 4 threads at low priority beside the release run of
+trial signoff_29: function 1,063 s, flow through global placement 461 s, early
+sign-off 93 s, SRAM input check 16 s. Later commits change only records and
 documents.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
