@@ -102,3 +102,4 @@ probe29,f214c95,probe: the clock-first global route from the saved database befo
 route_29,f214c95,trial layout chain of the RTL repairs (stages to the global route's setup session at a189bbd; 14 threads),-0.101,,0.150,0,0,,"global route func -3.895 before repair, -0.680 after repair_design, -0.101 after repair_timing; hold session +0.150 fast; clock-first route in its own session (1,872 clock nets, then 84,689 others, 0 overflow); detailed route 0 violations, 239 antenna nets to 0 in two rounds"
 eco_38,f214c95,ECO of trial signoff_29,0.100,,0.084,,0,,"slow session: func -0.543 extracted, +0.113 on the estimates of 137 changed nets; fast session: one hold buffer (capture +0.027 to +0.085), 193 nets' wires changed, 0 violations; final session: 2 pins mended, func +0.100 and capture +0.552 in round 1, no swap; hold session: +0.090/+0.084/+0.084 fast, nothing to repair"
 signoff_29,f214c95,trial sign-off of the RTL repairs (not one run at one commit: stages to the global route's setup session built at a189bbd),0.100,0,0.084,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.100 slow (g_mem[11] owner_q to a_wen_q), capture +2.087, recovery +0.552, shift +1.667; hold +0.084 fast (capture, shift); capture port skew 1.062 ns; IR 0.329% at 87.3 mW; 2,119 hold buffers (2.6%); shift and BIST variants and every own step passed"
+signoff_29_release,f214c95,release run on trial signoff_29's build (11 jobs),0.100,0,0.084,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 against the trial's own figures (that build's copy of runs/signoff.csv, not committed); 19:29 to 20:08"

@@ -31,7 +31,8 @@ levels not applicable).
 **The RTL on main is no longer release 1.0's.** Five faults of release 1.0
 were mended after it (see RTL freeze below). Their first layout, trial run
 signoff_29, ended in SIGNOFF PASS with every own step passing (func setup
-+0.100 ns, hold +0.084 ns, capture port skew 1.062 ns; `runs/signoff.rst`).
++0.100 ns, hold +0.084 ns, capture port skew 1.062 ns; `runs/signoff.rst`),
+and a release run on its output passed too (31 checks).
 It is not a run of record: its stages up to the global route's setup session
 were built at commit a189bbd and the rest at commit f214c95, which moved the
 clock-first global route into a stage of its own after FastRoute stopped on
