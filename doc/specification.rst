@@ -694,8 +694,9 @@ accesses each and 1.6 matches of 80 reads and 16 refinement writes, about 50 nJ
 per 33.3 us frame. A single controller already exceeds it, so no BIST session
 can stay below the burst's power. The heaviest BIST session is therefore signed
 off as a third IR workload, with the same limit as the other two. S0 and S1 are
-expected to be the heaviest, and the power run selects the heaviest session by
-measurement.
+expected to be the heaviest. The power run takes its activity from the run of
+all four sessions, so its figure is their mean; the heaviest session was not
+measured alone (see the integration notes, Known limitations).
 
 After the last session ``bist_busy`` falls, ``bist_done`` rises, ``bist_fail``
 shows whether any controller failed, and the sample port may reopen. The
@@ -839,7 +840,7 @@ The specification's limit is a static drop of at most 2% per rail at 1.25 times
 the power of each workload. Static drop is linear in current, so the limit at
 the measured power is 2% / 1.25 = 1.6%, which is 19.2 mV at the typical 1.2 V.
 It is read at the typical corner with the supply pads as sources, for three
-workloads. The figures below are from sign-off run signoff_28.
+workloads. The figures below are from sign-off run signoff_30 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -849,14 +850,14 @@ workloads. The figures below are from sign-off run signoff_28.
      - Power
      - Worst drop per rail
    * - Functional burst (every group at its refractory limit, updates running)
-     - 86.2 mW
-     - 0.332% (3.98 mV)
+     - 87.3 mW
+     - 0.329% (3.95 mV)
    * - Random-fill shift
-     - 44.3 mW
-     - 0.143% (1.71 mV)
-   * - BIST, all four sessions (bounds the heaviest session)
-     - 96.1 mW
-     - 0.361% (4.34 mV)
+     - 44.6 mW
+     - 0.142% (1.71 mV)
+   * - BIST, all four sessions (the whole run; the heaviest session alone was not measured)
+     - 97.2 mW
+     - 0.358% (4.30 mV)
 
 The chip is flat, so the whole budget belongs to this one level.
 
@@ -904,8 +905,8 @@ after the last word would take about 50 cycles and miss the target.
      - 32
 
 The testbench drives the last word at 0 ns and at 55 ns after the rising edge
-and reports the larger count, 25 cycles on the RTL against the budget's 32
-and the target's 48 (``signoff run ... --only bench``). ``make latency-final``
+and reports the larger count, 24 cycles on the RTL against the budget's 32
+and the target's 48 (run signoff_30; release 1.0's RTL gave 25). ``make latency-final``
 runs the same cases on the final netlist without gate or wire delays, so it
 shows that the netlist keeps the RTL's cycle count; the pads' own timing is
 left to static timing.

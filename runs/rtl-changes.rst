@@ -35,7 +35,8 @@ mended in one change of the RTL. Each has a test that fails on the RTL of
 release 1.0 and passes on the mended RTL. The bench figures below are from the
 test's own run on each RTL, and all of them passed together in ``make bench``
 at commit a189bbd (20 of 20 runs, trigger latency 24 cycles, 0 dropped
-samples).
+samples). Release 1.1, run signoff_30 at commit ee8bc11 (``runs/signoff.rst``),
+is the layout of this RTL, which is unchanged from a189bbd.
 
 Commands lost at a ring reset. ``xfer_cmd_q`` took ring_rst_n asynchronously,
 while the shadow and ``xfer_cfg_q`` keep their values until the snapshot

@@ -103,3 +103,7 @@ route_29,f214c95,trial layout chain of the RTL repairs (stages to the global rou
 eco_38,f214c95,ECO of trial signoff_29,0.100,,0.084,,0,,"slow session: func -0.543 extracted, +0.113 on the estimates of 137 changed nets; fast session: one hold buffer (capture +0.027 to +0.085), 193 nets' wires changed, 0 violations; final session: 2 pins mended, func +0.100 and capture +0.552 in round 1, no swap; hold session: +0.090/+0.084/+0.084 fast, nothing to repair"
 signoff_29,f214c95,trial sign-off of the RTL repairs (not one run at one commit: stages to the global route's setup session built at a189bbd),0.100,0,0.084,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.100 slow (g_mem[11] owner_q to a_wen_q), capture +2.087, recovery +0.552, shift +1.667; hold +0.084 fast (capture, shift); capture port skew 1.062 ns; IR 0.329% at 87.3 mW; 2,119 hold buffers (2.6%); shift and BIST variants and every own step passed"
 signoff_29_release,f214c95,release run on trial signoff_29's build (11 jobs),0.100,0,0.084,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 against the trial's own figures (that build's copy of runs/signoff.csv, not committed); 19:29 to 20:08"
+route_30,ee8bc11,layout chain of signoff_30 from an empty build (14 threads),-0.101,,0.150,0,0,,"repeats route_29 stage for stage (every flow: line equal but folder names and the tree stage's run time); global route func -3.895 before repair, -0.101 after; clock-first route in its own session, 0 overflow; detailed route 0 violations, 0 antenna nets after two rounds; 1 h 32 min to the GDS"
+eco_39,ee8bc11,ECO of signoff_30,0.100,,0.084,,0,,"as eco_38: slow session +0.113 on the estimates of 137 changed nets; one hold buffer in the fast session; final session met the margin in round 1 (func +0.100, capture +0.552), no swap; hold session +0.090/+0.084/+0.084 fast, nothing to repair; final netlist byte for byte the trial's"
+signoff_30,ee8bc11,sign-off (run of record of release 1.1: clean run from an empty build; every stage and the sign-off at one commit),0.100,0,0.084,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.100 slow (g_mem[11] owner_q to a_wen_q), capture +2.087, recovery +0.552, shift +1.667; hold +0.084 fast (capture, shift); capture port skew 1.062 ns; IR 0.329% at 87.3 mW; 2,119 hold buffers (2.6%); shift and BIST variants and every own step passed; bench runs 50 s"
+signoff_30_release,ee8bc11,release run on signoff_30's build (11 jobs),0.100,0,0.084,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 equal to runs/signoff.csv; 22:55 to 23:50; make views (7 min 35 s, every view read back) and make views-fault beside it"

@@ -11,36 +11,30 @@ ring. The design is built flat as one level, `cocoon`.
 
 ![Routed chip, 3.92 x 2.42 mm](doc/images/route.png)
 
-The picture is the detailed route of run route_28 (`runs/routing.rst`), the
-layout chain of sign-off run signoff_28, with the template
+The picture is the detailed route of run route_30 (`runs/routing.rst`), the
+layout chain of sign-off run signoff_30, with the template
 macros on the north and south core edges and the two engine bands between
 them. In the middle, H0/H2 stand on the west edge, COV/COEF on the east edge
 and H1/H3 halfway between, which leaves two passages between the bands; each
 north middle macro stands 3 um above the one below it. The picture shows cells
 and macros; the flow's picture draws no wires at chip scale.
 
-**Release 1.0 is the layout of run signoff_28 at commit 7c91f63.** That run
+**Release 1.1 is the layout of run signoff_30 at commit ee8bc11.** That run
 built every stage from an empty build folder at that commit and ended in
 SIGNOFF PASS in func, capture and shift, with the shift and BIST power
 variants and every own check passing and `signoff/pending` empty
-(`runs/signoff.rst`). The release run, `signoff run signoff/cocoon.toml --release` on that run's
-output after the main run, also ended in SIGNOFF PASS (31 checks passed,
+(`runs/signoff.rst`). The release run, `signoff run signoff/cocoon.toml
+--release` on that run's output after the main run, also ended in SIGNOFF PASS (31 checks passed,
 record 23 of 23 figures equal to `runs/signoff.csv`; frozen, rebuilt and
-levels not applicable).
+levels not applicable). `make views` wrote and read back every hand-off view
+of that run, and `make pinout` and `make handoff-tables` wrote
+`doc/pinout.rst` and `doc/handoff_figures.rst` from it.
 
-**The RTL on main is no longer release 1.0's.** Five faults of release 1.0
-were mended after it (see RTL freeze below). Their first layout, trial run
-signoff_29, ended in SIGNOFF PASS with every own step passing (func setup
-+0.100 ns, hold +0.084 ns, capture port skew 1.062 ns; `runs/signoff.rst`),
-and a release run on its output passed too (31 checks).
-It is not a run of record: its stages up to the global route's setup session
-were built at commit a189bbd and the rest at commit f214c95, which moved the
-clock-first global route into a stage of its own after FastRoute stopped on
-it. The next release needs `make signoff` from an empty build folder at one
-commit, then the release run, `make views` and the generated tables. Until
-then, release 1.0 is the released layout, and the picture, the table below,
-`runs/signoff.csv`, `doc/pinout.rst` and `doc/handoff_figures.rst` are its
-own.
+Release 1.1 mends five faults of release 1.0 (run signoff_28 at commit
+7c91f63), each reached by legal input (see RTL freeze below). Release 1.0 is
+superseded: its RTL has those faults. Trial signoff_29, the first layout of
+the repairs, was built at two commits and is not a run of record; signoff_30
+repeats it stage for stage.
 
 ## RTL freeze
 
@@ -66,35 +60,34 @@ release 1.0; RTL as of commit a189bbd):
 
 ## Targets and results
 
-These are release 1.0's figures, of the RTL before the repairs. Unless a row
-says otherwise, figures come from sign-off run signoff_28:
-`make THREADS=14 SIGNOFF_JOBS=4 RECORD=--record signoff` from an empty build
-folder, every stage and the sign-off steps at commit 7c91f63
+Unless a row says otherwise, figures come from sign-off run signoff_30
+(release 1.1): `make THREADS=14 SIGNOFF_JOBS=4 RECORD=--record signoff` from
+an empty build folder, every stage and the sign-off steps at commit ee8bc11
 (`runs/signoff.rst`).
 
 | Target (the specification's) | Result | Run |
 |---|---|---|
-| Trigger latency at most 48 core cycles, uncontended | 25 cycles on the RTL and 25 on the final netlist | signoff_28 (bench and `latency-final`) |
-| No dropped sample in the sustained workload | 0 dropped, RTL and final netlist | signoff_28 (bench and `latency-final`) |
-| Setup clean at the slow corner, 117.5 MHz | met: func +0.096 ns (`u_history.write_macro[1]` into `g_mem[9].u_sram.a_din_q[11]`); capture +1.399 ns, capture recovery +0.436 ns, shift +1.646 ns; func typ/fast +1.421/+2.094 ns | signoff_28 |
-| Hold clean at both corners, every mode | met: worst +0.089 ns (fast, capture and shift), func +0.117 ns on registers and +0.098 ns on outputs | signoff_28 |
-| Slew, capacitance and fanout within limits | met: 0 pins over in 28 of 28 items | signoff_28 |
-| Port registers within 1.2 ns of the mean (3% of capture's 40 ns) | met: capture 0.996 ns at the slow corner (0 over), func clk 0.103 ns, ring_clk 0.173 ns, shift 0.681 ns | signoff_28 |
-| No routing overflow or violation | 0 tracks of overflow; 0 detailed-route violations after the route and each ECO session; 0 antenna nets | route_28, eco_37, signoff_28 |
-| Die and core | die 3.920 x 2.424 mm (9,502,080 um2, the goal); core 52.1% at the floorplan, 58.0% after the tree, repairs and ECO in signoff_25 (not measured again) | signoff_28 (goals), signoff_25, `make check-floorplan` |
-| Static IR at most 2% per rail at 1.25 times the power | met: at most 0.452% (BIST, VDD), see "Status" (all five pads per rail as feed points) | signoff_28 and its shift and BIST variants |
-| Hold buffers under 10% of cell area | 2,307 hold buffers, 2.8% of the standard-cell area | signoff_28 (`check-hold-area`) |
-| Eight scan chains balanced within 5% | checked by `make check-chains`; every chain flushes and captures with the staggered clocks on the final netlist | signoff_28 (`check-chains`, `sim-scan-final`, `sim-capture-final`) |
-| Bench catches 85% of mutants, 70% in control logic | 100% (30 of 30), 100% (20 of 20), with the probe runs as an extra bench | signoff_28 |
-| Coverage 90% of lines and branches | 98.9% of lines, 98.4% of branches | signoff_28 |
-| Size about 32,000 cells | 59,101 logic cells at `MATCH_LANES` = 64, buffers and ties aside; 64,000 is the locked ceiling, not the plan | signoff_28 (size check) |
+| Trigger latency at most 48 core cycles, uncontended | 24 cycles on the RTL and 24 on the final netlist | signoff_30 (bench and `latency-final`) |
+| No dropped sample in the sustained workload | 0 dropped, RTL and final netlist | signoff_30 (bench and `latency-final`) |
+| Setup clean at the slow corner, 117.5 MHz | met: func +0.100 ns (`g_mem[11].u_sram.owner_q[0]` into its `a_wen_q`); capture +2.087 ns, capture recovery +0.552 ns, shift +1.667 ns; func typ/fast +1.419/+2.102 ns | signoff_30 |
+| Hold clean at both corners, every mode | met: worst +0.084 ns (fast, capture and shift), func +0.099 ns on registers and +0.090 ns on outputs | signoff_30 |
+| Slew, capacitance and fanout within limits | met: 0 pins over in 28 of 28 items | signoff_30 |
+| Port registers within 1.2 ns of the mean (3% of capture's 40 ns) | met: capture 1.062 ns at the slow corner (0 over), func clk 0.105 ns, ring_clk 0.136 ns, shift 0.990 ns | signoff_30 |
+| No routing overflow or violation | 0 tracks of overflow; 0 detailed-route violations after the route and each ECO session; 0 antenna nets | route_30, eco_39, signoff_30 |
+| Die and core | die 3.920 x 2.424 mm (9,502,080 um2, the goal); core 52.1% at the floorplan, 58.0% after the tree, repairs and ECO in signoff_25 (not measured again) | signoff_30 (goals), signoff_25, `make check-floorplan` |
+| Static IR at most 2% per rail at 1.25 times the power | met: at most 0.448% (BIST, VDD), see "Status" (all five pads per rail as feed points) | signoff_30 and its shift and BIST variants |
+| Hold buffers under 10% of cell area | 2,119 hold buffers, 2.6% of the standard-cell area | signoff_30 (`check-hold-area`) |
+| Eight scan chains balanced within 5% | checked by `make check-chains`; every chain flushes and captures with the staggered clocks on the final netlist | signoff_30 (`check-chains`, `sim-scan-final`, `sim-capture-final`) |
+| Bench catches 85% of mutants, 70% in control logic | 100% (30 of 30), 100% (20 of 20), with the probe runs as an extra bench; 93.3% and 95.0% by the design's own bench alone | signoff_30 |
+| Coverage 90% of lines and branches | 99.0% of lines, 98.2% of branches | signoff_30 |
+| Size about 32,000 cells | 59,815 logic cells at `MATCH_LANES` = 64, buffers and ties aside; 64,000 is the locked ceiling, not the plan | signoff_30 (size check) |
 
 The specification planned about 32,000 cells; the locked 64,000 is a ceiling
-(twice the plan), and the design measures 59,101 logic cells (58,785 at the
-first synthesis) at `MATCH_LANES` = 64, the planned value. The difference lies
-in the SRAM wrappers, which register every macro pin and the read data (2,566
-flip-flops), the match engines, the whitening multipliers, and the ring's
-shift path, shadows and the core's copy of the configuration, as the
+(twice the plan), and the design measures 59,815 logic cells at
+`MATCH_LANES` = 64, the planned value (release 1.0: 59,101). The difference
+lies in the SRAM wrappers, which register every macro pin and the read data
+(2,566 flip-flops), the match engines, the whitening multipliers, and the
+ring's shift path, shadows and the core's copy of the configuration, as the
 specification's size section sets out. `MATCH_LANES` = 32 is not built.
 
 Figures from the RTL rest on the kit's behavioural SRAM models. Timing figures
@@ -104,17 +97,23 @@ nominal capacitance times 1.12 and 0.88.
 
 ## Status
 
-The five repairs after release 1.0 and their bench runs are in
-`runs/rtl-changes.rst`; the trial layout of them, signoff_29, is described in
-`runs/routing.rst` and `runs/signoff.rst`. Its flow took 1 hour 29 minutes of
-stage time to the GDS, against 3 hours 28 minutes for signoff_28's. Func setup
+Run signoff_30 signed release 1.1 off. Its chain, route_30 and eco_39
+(`runs/routing.rst`), repeats trial signoff_29's stage for stage; the final
+netlist is byte for byte the trial's. The flow took 1 hour 32 minutes to the
+GDS, against 3 hours 28 minutes for signoff_28's (release 1.0). Func setup
 read -0.101 ns after the global route's repair (route_28: -1.060 ns) and
 +0.100 ns in the ECO's first final round, where eco_37 needed three rounds.
-The rest of this section is release 1.0's.
+The clock-first global route runs in a stage of its own
+(`5_1_global_route`), since FastRoute stopped on it inside the hold session
+(GRT-0172, probe29).
 
-Run signoff_28 signed the chip off. Its chain (route_28 and eco_37 in
-`runs/routing.rst`) brings together the closure work since signoff_25, the
-earlier release candidate, whose func setup missed by 0.241 ns:
+The worst func path now runs from the owner register of SRAM 11's wrapper
+into its write enable register, +0.100 ns at the slow corner; the margin is
+thin, as it was in release 1.0 (+0.096 ns, history write data into SRAM 9).
+The capture port skew (1.062 ns against 1.2) is the event divider's flop,
+early on purpose for func.
+
+The closure work that release 1.0 brought in, and that this chain keeps:
 
 - The ECO routes only the nets of cells that it added, resized or moved; every
   other net keeps its wires. Extraction runs on a copy in a session of its
@@ -127,46 +126,37 @@ earlier release candidate, whose func setup missed by 0.241 ns:
 - Two final ECO sessions time the final wires: slew, capacitance and func and
   capture setup at the slow corner in rounds of fixes, routes and extraction,
   then hold at the fast corner in every mode.
-- The hold session's last global route takes the clock nets first, so clock
+- The global route's last pass takes the clock nets first, so clock
   trunks no longer go round the middle macro rows (signoff_26 had missed
   capture port skew by 0.282 ns that way; probes grt_29 to grt_31).
 - The final session lists the delay cells on a path still under its setup
   margin, and the hold session takes the next smaller delay cell where the
   cell's fast-corner hold stays at 0.04 ns or more in every mode (commit
-  7c91f63). signoff_27, at commit 56f3f28, had missed func setup by 0.013 ns
-  through eight delay cells that the hold repairs before the detailed route
-  had sized on the global route's clock arrivals; in signoff_28 one of them,
-  `hold64192`, went from `sg13g2_dlygate4sd3_1` to `sg13g2_dlygate4sd2_1`.
-
-For signoff_28 the RTL was not changed: the host access path that failed in signoff_25 reads
-+0.16 ns in trial swap_37 and is not the worst, and the worst func path
-(+0.096 ns) runs from the history unit into an SRAM's write data register,
-which a copy of the host access register per engine would not touch. The
-func setup margin is thin; the next path in func, `t_addr[1]` inside the
-host access, is the one such a copy would move.
+  7c91f63). In signoff_30 no path was under the margin, so no swap was made.
 
 IR drop at the typical corner, static, with every core supply pad as a feed
-point (signoff_28 and its variants):
+point (signoff_30 and its variants):
 
 | Workload | Power | Worst drop | At 1.25 times the power (limit 2%) |
 |---|---|---|---|
-| Functional burst | 86.2 mW | 0.332% (3.98 mV, VDD) | 0.415% |
-| Random-fill shift | 44.3 mW | 0.143% (1.71 mV, VDD) | 0.178% |
-| BIST, all four sessions | 96.1 mW | 0.361% (4.34 mV, VDD) | 0.452% |
+| Functional burst | 87.3 mW | 0.329% (3.95 mV, VDD) | 0.412% |
+| Random-fill shift | 44.6 mW | 0.142% (1.71 mV, VDD) | 0.178% |
+| BIST, all four sessions | 97.2 mW | 0.358% (4.30 mV, VDD) | 0.448% |
 
 The BIST row covers the run of all four sessions; the heaviest session alone
-was not measured. The figures of the runs before (signoff_18 to signoff_27),
-with what each tried and missed, are in `runs/signoff.rst`.
+was not measured (the integration notes estimate it at most about 3 mW above
+the mean). The figures of the runs before (signoff_18 to signoff_29), with
+what each tried and missed, are in `runs/signoff.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of run signoff_28 at commit 7c91f63: the GDS, the
+Release 1.1 is the layout of run signoff_30 at commit ee8bc11: the GDS, the
 database and the netlists that `make` builds from an empty build folder at
 that commit with `THREADS=14`. The pinout (`doc/pinout.rst`) and the IR and
 hold tables (`doc/handoff_figures.rst`) are generated from that run's final
-database and sign-off output, and `doc/integration.rst` carries them. The
-layout of run signoff_25 at commit 34b844e, the earlier release candidate,
-is superseded.
+database and sign-off output, and `doc/integration.rst` carries them.
+Release 1.0 (run signoff_28 at commit 7c91f63) is superseded by it, and so is
+the layout of run signoff_25 at commit 34b844e, the release candidate before.
 
 ## Tools
 
