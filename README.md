@@ -185,11 +185,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS is signed off.
 | `make check-sram-inputs` | no register with an asynchronous reset drives an SRAM input, and no register that samples an SRAM request, grant, address or data has one in its cone that another reset clears asynchronously |
 | `make bench-cases` | the bench's expected results from the reference model |
 
-A run of `.ci/run` on a clean checkout of commit c4fb989, with an empty HOME,
-passed all six steps on 4 threads at low priority beside the release run of
-trial signoff_29: function 1,063 s, flow through global placement 461 s, early
-sign-off 93 s, SRAM input check 16 s. Later commits change only records and
-documents.
+A run of `.ci/run` on a clean checkout of commit e59a123 (release 1.1's
+records), with an empty HOME, passed all six steps on 4 threads at low
+priority with nothing else running: lint 2 s, shift-phase proof under 1 s,
+function 1,380 s, flow through global placement 676 s, early sign-off 142 s,
+SRAM input check 21 s. Later commits change only this paragraph.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
