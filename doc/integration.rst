@@ -431,9 +431,7 @@ Known limitations
 - Func setup at the slow corner is met with +0.100 ns, a thin margin, on the
   write enable of SRAM 11's wrapper (``g_mem[11].u_sram.owner_q[0]`` into
   ``g_mem[11].u_sram.a_wen_q``); the typical and fast corners have +1.419
-  and +2.102 ns. Release 1.0 met it with +0.096 ns, and the earlier release
-  candidate, run signoff_25, missed it by 0.241 ns inside the host access.
-  Every pin meets its slew and capacitance limits, and in capture the port
+  and +2.102 ns. Every pin meets its slew and capacitance limits, and in capture the port
   registers stand within 1.062 ns of their mean against 1.2 ns.
 - The BIST workload's power is the mean over the run of all four sessions,
   and the heaviest session was not measured alone. S0 and S1 run four macros

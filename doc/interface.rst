@@ -233,8 +233,8 @@ time. An access whose capture falls on one of those edges reads its path one or
 two places late, so keep ``ring_cs`` at 0 for them and let the first capture
 come on the third edge at the earliest. STATUS reads 0 until the status
 snapshot that the ring requests after the reset has arrived. Counted from a
-rise outside the setup time, a capture at the third to sixth edge reads STATUS
-as 0, and a capture from the seventh edge on reads the snapshot.
+rise outside the setup time, a capture at the third to eighth edge reads STATUS
+as 0, and a capture from the ninth edge on reads the snapshot.
 
 Path
 ----
@@ -318,15 +318,16 @@ twice. ``cfg_valid`` shows that the core holds a configuration.
 
 A ring reset resets the shadow, the SIBs and the segments but not the core's
 copy. After it the ring requests a transfer that takes a status snapshot only,
-and the core keeps its configuration. The shadow takes its reset value at that
-request and not when ring_rst_n falls, so a ring reset during a transfer leaves
-the core with either the old or the new configuration, never a mix. The first access after the ring reset
-transfers the CFG that you shift in, so it must carry the whole configuration.
-The command bits and the MEM operation arrive with the configuration that
-carries them or not at all, also when ring_rst_n falls during the transfer.
-When the ring reset returns the request toggle to 0, the core takes the last
-transfer again but copies only its configuration, so a command never acts
-twice.
+and the core keeps its configuration. The ring reset returns the request toggle
+to 0, and the core takes the last transfer again but copies only its
+configuration, so a command never acts twice. The shadow and the transfer flags
+keep their values through the reset and take their reset values at the ring's
+request, which waits until the core has acknowledged the returned toggle, so a
+ring reset during a transfer leaves the core with either the old or the new
+configuration, never a mix. The first access after the ring reset transfers the
+CFG that you shift in, so it must carry the whole configuration. The command
+bits and the MEM operation arrive with the configuration that carries them or
+not at all, also when ring_rst_n falls during the transfer.
 
 CFG
 ---
@@ -508,8 +509,8 @@ MEM
    * - 79:16
      - data
      - Write data. At capture it loads the result of the last completed read.
-       It reads 0 after a ring reset until a read completes, and a core reset
-       keeps it.
+       After a ring reset it reads 0 or the result of the last completed read
+       until the next read completes, and a core reset keeps it.
 
 At capture only ``data`` is loaded, and the other fields keep the values that
 you shifted in last time.

@@ -254,8 +254,8 @@ spike to the covariance.
 
 A word with ``smp_frame`` = 1 in the middle of frame ``f`` leaves the group that
 was cut short, and every group after it, without a vector in that frame. Their
-history slots of frame ``f`` still hold frame ``f-32``, so vector ``f+8`` of
-these groups is not accumulated as noise. Vector ``f-8`` is not accumulated
+history slots of frame ``f`` still hold frame ``f-32``, so the write of vector
+``f+8`` of these groups accumulates nothing. Vector ``f-8`` is not accumulated
 either, because its read-back would have come with vector ``f``.
 
 Whether a crossing that was not taken (inside the refractory period, or before
@@ -554,10 +554,13 @@ A reset of one domain alone
        core keeps its copy of the configuration and keeps running. The first
        access after the reset carries the whole CFG to the core, so you must
        write the complete configuration in it. The shadow and the transfer
-       flags are not cleared when ring_rst_n falls, because the core may be
-       copying them. They take their reset values at that snapshot request,
-       when no transfer is pending, and the CFG segment reads its reset value
-       until then. A ring reset during a transfer therefore leaves the core
+       flags keep their values through the reset, because the core may be
+       copying them. The ring counts the request toggle that the reset returns
+       to 0 as a transfer and makes the snapshot request only once the core's
+       acknowledgment of it has passed the ring's synchronizer after the
+       release. The shadow and the flags take their reset values at that
+       request, and the CFG segment reads its reset value until then. A ring
+       reset during a transfer therefore leaves the core
        with exactly the old configuration or the new one, and the new one
        always comes with the MEM operation, ``clear_flags`` and ``bist_start``
        that it carries. Commands act only at the request toggle that issued
@@ -906,7 +909,7 @@ after the last word would take about 50 cycles and miss the target.
 
 The testbench drives the last word at 0 ns and at 55 ns after the rising edge
 and reports the larger count, 24 cycles on the RTL against the budget's 32
-and the target's 48 (run signoff_30; release 1.0's RTL gave 25). ``make latency-final``
+and the target's 48 (run signoff_30). ``make latency-final``
 runs the same cases on the final netlist without gate or wire delays, so it
 shows that the netlist keeps the RTL's cycle count; the pads' own timing is
 left to static timing.

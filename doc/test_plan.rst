@@ -321,11 +321,21 @@ part of a core cycle, so that each seed meets the transfers at other phases of
 clk. The bench prints both seeds.
 
 The core's configuration register is not visible at the pads.
-``tb/core_probe.sv`` binds ``core_cfg_probe`` into the ``ring`` module, and it
-copies ``cfg_q`` into the bench through a hierarchical reference. It is the
-only probe into the project's RTL. ``make bench`` builds it in, while
-sign-off and the netlist benches do not. A sweep run without it fails with
-``the core configuration probe is not built in``.
+``tb/core_probe.sv`` binds two probes into the ``ring`` module. ``core_cfg_probe``
+copies ``cfg_q`` into the bench through a hierarchical reference.
+``ring_take_probe`` watches the registers that the core copies or reads at a
+take (``cfg_shadow_q``, ``bist_enable_q``, the MEM shadows, ``xfer_cfg_q``,
+``xfer_cmd_q`` and ``xfer_cmd_toggle_q``) and counts every change made at a
+ring_clk edge while the core's take of the current level of ``request_q`` is
+open: the core is out of reset and its acknowledgment differs from
+``request_q``, or the level is still in the request synchronizer or the two
+take delay stages. Any change fails the run with ``changes of the ring's
+copied registers while the core's take was open``. The probe judges the change
+itself, so it does not depend on the zero-delay copy showing a mix. They are
+the only probes into the project's RTL. ``make bench`` builds them in, in every
+run, while sign-off and the netlist benches do not. A sweep run without them
+fails with ``the core configuration probe is not built in``, and any run with
+the first and without the second with ``the transfer probe is not built in``.
 
 The old and new configurations of the configuration sweeps differ in every
 field, each bit of one being the complement of the other, and every field wider
@@ -437,7 +447,7 @@ ring. It builds the bench on a copy of the RTL patched with
 ``tests/faults/ring_shadow_ring_reset.patch``, in which ring_rst_n clears
 ``cfg_shadow_q`` again while ``xfer_cfg_q`` keeps its value, and runs
 ring_reset_cfg. The target passes only when the run fails with a core
-configuration that is neither the old nor the new one. On this change 156 of
+configuration that is neither the old nor the new one. On this change 199 of
 the 384 trials failed, the core holding the reset value in every CFG field
 together with the new BIST enables.
 
@@ -448,6 +458,16 @@ when the run fails with a BIST start that acted twice. On this change the four
 late BIST trials with a rising request toggle failed. On the RTL of release
 1.0 the run itself failed 318 of its 504 trials, with the port open and the
 write or the BIST run missing.
+
+``make ring-take-fault`` builds the bench on a copy of the RTL patched with
+``tests/faults/ring_issue_in_reset.patch``, which restores the ring of release
+1.1: it counts no transfer pending while it is held in reset, so the first
+ring_clk edge of a ring reset reloads the shadows and the transfer flags while
+the core may still take the toggle that the reset returned to 0. The target
+runs ring_reset_cfg with seed 1 and passes only when the run fails with a
+change during an open take of request level 0. On that ring 76 changes were
+counted in the 384 trials, while the configuration checks of the same run
+passed; on the mended RTL the run passes with none.
 
 The RTL has no delays, so the simulator orders a reset and a clock edge of the
 same time step, and all bits of a register see the reset at the same moment.

@@ -74,6 +74,7 @@ module ring
   status_t             status_ring_q;
 
   logic                ack_sync;
+  logic [1:0]          ack_valid_q;
   logic                core_wants_sync;
   logic                read_sync;
   logic                pending;
@@ -180,8 +181,22 @@ module ring
 
   assign ring_do = status_sr[0];
 
-  // An update is dropped while the previous transfer is unacknowledged
-  assign pending = (request_q != ack_sync);
+  // The acknowledgment synchronizer leaves the ring reset with 0, not with the core's level, so
+  // ack_sync is the core's acknowledgment only after both of its stages have sampled ack_q
+  // again. ack_valid_q follows the same two edges.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ack_valid_q <= 2'b00;
+    end else begin
+      ack_valid_q <= {ack_valid_q[0], 1'b1};
+    end
+  end
+
+  // A transfer is pending until the core's acknowledgment equals request_q. A ring reset returns
+  // request_q to 0, which the core takes as one more transfer, so the ring counts it pending
+  // while it is held in reset and until ack_sync is valid again. An update is dropped while a
+  // transfer is pending.
+  assign pending = !ack_valid_q[1] || (request_q != ack_sync);
   assign accept = update && !pending;
   assign issue = !pending && (update || core_wants_sync || snapshot_wanted_q);
 
@@ -198,11 +213,12 @@ module ring
 
   // Update shadows from the active path
   // The shadows and the transfer flags have no ring reset because the core may be copying them
-  // when ring_rst_n falls, at any phase of clk. They change only at an issue, when no transfer is
-  // pending, so every take in the core reads them stable. A ring reset that flips request_q
-  // back makes the core take the last issued transfer once more, which it already holds or is
-  // taking. The first issue after the reset loads the reset values, at least 200 ns after the
-  // flip, and the CFG segment reads CFG_RESET until then.
+  // when ring_rst_n falls, at any phase of clk. They change only at an issue, when
+  // the core has acknowledged the current level of request_q, so every take in the core reads
+  // them stable. A ring reset that returns request_q to 0 makes the core take the last issued
+  // transfer once more; the shadows and flags hold through the reset and that take, and the
+  // first issue after the reset, once the core's acknowledgment of 0 has passed ack_sync, loads
+  // the reset values. The CFG segment reads CFG_RESET until then.
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       cfg_shadow_q <= cfg_sr;

@@ -91,9 +91,7 @@ layout: it let a sample reset set ``overflow`` whenever the write side's
 overflow toggle was 1, because the synchronized toggle returned to 0 a cycle
 before the read side's clear.
 
-Left as found. A ring reset reloads the shadows at its first ring_clk edge
-while the ring requests its snapshot, which at the 10 MHz ring clock comes
-after the core's take of a pending transfer. After a sample reset the FIFO's
+Left as found. After a sample reset the FIFO's
 write pointer and overflow toggle return to 0 before the read side's reset
 asserts, and the read side's gate closes in the cycle in which their
 synchronized copies can first change. If the pointer's synchronizer and the
@@ -106,3 +104,41 @@ Static timing does not follow a flop's clear-to-output arc, so the paths from
 the reset chains through the cleared registers are not timed; the wrappers'
 enables take the reset at the following edge, and the FIFO's stream level is
 cleared through a timed path.
+
+Repair after release 1.1
+------------------------
+
+Reason: in ``ring`` a transfer was pending while ``request_q`` differed from
+``ack_sync``, and a ring reset clears both. The ring therefore took the return
+of ``request_q`` to 0, which the reset itself causes and which the core takes
+as the last transfer once more, as acknowledged, and issued at every ring_clk
+edge while it was held in reset. When ``request_q`` was 1 at the reset, the
+first such edge reloaded ``cfg_shadow_q``, ``bist_enable_q``, the MEM shadows
+and the transfer flags while the core's take of the returned toggle could
+still be open. In zero-delay simulation the take then copies nothing, because
+``xfer_cfg_q`` is already 0; in silicon the new values reach the core's copy
+registers over paths of up to 8.51 ns, so a reload edge just before the copy
+edge could leave the core's configuration mixed with the reset values.
+
+Change (``rtl/ring.sv``): two flops with the ring reset, ``ack_valid_q``,
+follow the two stages of the acknowledgment synchronizer, and a transfer is
+pending while ``ack_valid_q[1]`` is 0 or ``request_q`` differs from
+``ack_sync``. The ring thus issues nothing while it is held in reset, and after
+the release it issues its snapshot request only once ``ack_sync`` carries the
+core's acknowledgment again and that equals ``request_q``. The snapshot comes
+two ring_clk edges later than before: a capture at the ninth edge after the
+release reads it, against the seventh (interface, section Access protocol).
+The repairs of release 1.1 stand: the commands still fire only at the toggle
+that issued them.
+
+Checked: ``tb/core_probe.sv`` gained a transfer probe that fails a run when
+one of those registers changes while the core's take of the current level of
+``request_q`` is open. On the RTL of release 1.1, restored by
+``tests/faults/ring_issue_in_reset.patch`` (``make ring-take-fault``),
+ring_reset_cfg with seed 1 counted 76 such changes in its 384 trials, while its
+configuration checks passed. On the mended RTL ring_reset_cfg and
+ring_reset_command pass with none, and ``make bench`` passes every run with
+the probe built in. A ring-only simulation of the release put the first issue
+at the fifth ring_clk edge after the rise of ring_rst_n (the third before) and
+the status snapshot at the eighth (the sixth before).
+

@@ -194,7 +194,7 @@ reason = "request, acknowledge and read toggles of the configuration, status and
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_ring.cfg_shadow_q", "u_core.u_ring.bist_enable_q", "u_core.u_ring.xfer_cfg_q", "u_core.u_ring.xfer_cmd_q", "u_core.u_ring.xfer_cmd_toggle_q"]
-reason = "shadows and transfer flags are written with the request toggle and held until the acknowledgment returns, and the core copies them after the synchronized toggle"
+reason = "shadows and transfer flags are written with the request toggle and held until the acknowledgment returns, also through a ring reset, which counts its return of the toggle to 0 as pending until the acknowledgment of it is back; the core copies them after the synchronized toggle"
 
 # Host memory command, ring to core
 [[crossing]]

@@ -135,6 +135,22 @@ ring-command-fault: $(COMMAND_FAULT_DIR)/obj/cocoon_tb
 	    || { echo "$@: no second BIST run in $(COMMAND_FAULT_LOG)"; exit 1; }
 	@echo "$@: the BIST start that acted twice was caught"
 
+# The transfer probe must fail the ring reset sweep on the ring of release 1.1, which reloads its
+# shadows at the first ring_clk edge of a ring reset while the core takes the returned toggle
+TAKE_FAULT_DIR := $(BENCH_FAULT_DIR)/ring_issue_in_reset
+TAKE_FAULT_LOG := $(TAKE_FAULT_DIR)/ring_reset_cfg.log
+
+.PHONY: ring-take-fault
+ring-take-fault: $(TAKE_FAULT_DIR)/obj/cocoon_tb
+	@echo "running ring_reset_cfg on the patched ring"
+	@timeout 300 $(TAKE_FAULT_DIR)/obj/cocoon_tb +test=ring_reset_cfg +seed=1 $(SWEEP_START) +verilator+seed+1 \
+	  +period_ns=8.51 > $(TAKE_FAULT_LOG) 2>&1; \
+	  grep -m 3 "ERROR" $(TAKE_FAULT_LOG); grep "sweep of\|^BENCH" $(TAKE_FAULT_LOG); \
+	  grep -q "^BENCH FAIL" $(TAKE_FAULT_LOG) || { echo "$@: ring_reset_cfg passed on the patched ring"; exit 1; }; \
+	  grep -q "ERROR ring register changed while the core's take of request level 0 was open" $(TAKE_FAULT_LOG) \
+	    || { echo "$@: no register change during an open take in $(TAKE_FAULT_LOG)"; exit 1; }
+	@echo "$@: the shadows that changed while the core took the returned toggle were caught"
+
 # Write the stimulus and expected results again from the model
 bench-cases:
 	python3 model/make_cases.py

@@ -650,6 +650,10 @@ module cocoon_tb;
 
   logic [CORE_CFG_BITS-1:0] core_cfg_seen;
   bit                       core_probe_on = 1'b0;
+  // tb/core_probe.sv also binds a transfer probe into the ring, which counts here every change of
+  // a register that the core copies or reads at a take while the take is open
+  bit                       take_probe_on = 1'b0;
+  int                       take_changes = 0;
   logic [CFG_BITS-1:0]      cfg_kept = '0;
   bit                       core_run_seen = 1'b0;
   int                       events_dropped = 0;
@@ -690,6 +694,26 @@ module cocoon_tb;
     if (differ[170]) names = {names, " bist_start"};
     if (differ[184:171] != 0) names = {names, " bist_enable"};
     return names == "" ? " none" : names;
+  endfunction
+
+  // Names of the ring's copied registers that differ, in the transfer probe's layout
+  function automatic string ring_copied_fields(input logic [266:0] differ);
+    string names;
+    names = "";
+    if (differ[266:96] != 0) begin
+      string shadow;
+      shadow = core_fields(core_view(differ[266:96], 14'd0));
+      names = {names, " cfg_shadow_q (", shadow.substr(1, shadow.len() - 1), ")"};
+    end
+    if (differ[95:82] != 0) names = {names, " bist_enable_q"};
+    if (differ[81:80] != 0) names = {names, " mem_op_q"};
+    if (differ[79:76] != 0) names = {names, " mem_sel_q"};
+    if (differ[75:67] != 0) names = {names, " mem_addr_q"};
+    if (differ[66:3] != 0) names = {names, " mem_data_q"};
+    if (differ[2]) names = {names, " xfer_cfg_q"};
+    if (differ[1]) names = {names, " xfer_cmd_q"};
+    if (differ[0]) names = {names, " xfer_cmd_toggle_q"};
+    return names;
   endfunction
 
   // Compare the core's configuration with the kept, the current and the reset configuration
@@ -1193,6 +1217,10 @@ module cocoon_tb;
     end
     if (events_dropped > 0) $display("%0d events dropped by their resets", events_dropped);
     if (seen != expected_count) fail($sformatf("%0d events seen, %0d expected", seen, expected_count));
+    if (core_probe_on && !take_probe_on) fail("the transfer probe is not built in (tb/core_probe.sv)");
+    if (take_changes > 0) begin
+      fail($sformatf("%0d changes of the ring's copied registers while the core's take was open", take_changes));
+    end
     $display("test %s: %0d events, %0d ring accesses (%0d repeated for mem_busy), %0d errors",
              test_name, seen, accesses, retries, errors);
     if (errors == 0) $display("BENCH PASS");
