@@ -400,7 +400,8 @@ the configuration, so every ``SIB_Bn`` is open during these sweeps.
 ``model/reset_sweeps.py`` writes these seven cases and refine_close with the
 model of ``make_cases.py``, and ``make bench-cases`` runs both. The seven run in
 ``make bench``, with the seeds that ``tb/bench.mk`` gives. The results below
-are from ``make bench`` (8 jobs) at commit a189bbd. No trial failed, so there
+are from ``make bench`` (8 jobs) at commit 55ab245, the first with the
+transfer probe, and equal those at commit a189bbd. No trial failed, so there
 is no miss to list.
 
 .. list-table::

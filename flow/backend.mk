@@ -9,7 +9,7 @@ $(eval $(call stage,5_1_global_route_setup,$(FLOW_BUILD)/4_2_hold.odb,global_rou
 $(eval $(call stage,5_1_global_route_fill,$(FLOW_BUILD)/5_1_global_route_setup.odb,global_route_hold,))
 $(eval $(call stage,5_1_global_route,$(FLOW_BUILD)/5_1_global_route_fill.odb,global_route_clocks,))
 $(eval $(call stage,5_1_route,$(FLOW_BUILD)/5_1_global_route.odb,detail_route,-gui))
-$(eval $(call stage,6_final,$(FLOW_BUILD)/5_4_eco_hold.odb,finish,))
+$(eval $(call stage,6_final,$(FLOW_BUILD)/5_5_eco_slew.odb,finish,))
 $(FLOW_BUILD)/6_final.odb: flow/net_names.tcl
 
 # Timing ECO on the routed database, in the chain
@@ -39,6 +39,13 @@ $(FLOW_BUILD)/5_4_eco_hold.odb: $(FLOW_BUILD)/5_3_eco_final.odb $(ECO_DEPS)
 	set -o pipefail; ECO_CORNER=fast ECO_PASS=hold ECO_INPUT=5_3_eco_final ECO_OUTPUT=5_4_eco_hold \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_4_eco_hold.log
 
+# A repeater beside each driver that the final session could not size out of a slew or
+# capacitance limit, routed and timed again on the extracted wires (run signoff_31 failed
+# sign-off's electrical check on one o21ai_1 net)
+$(FLOW_BUILD)/5_5_eco_slew.odb: $(FLOW_BUILD)/5_4_eco_hold.odb flow/eco_slew.tcl $(ECO_DEPS)
+	@mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail; $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_5_eco_slew.log
+
 # The tree stage, the fast-corner hold stage and the global route also repair hold in the test modes
 $(FLOW_BUILD)/4_1_cts.odb: constraints/capture.sdc constraints/shift.sdc
 $(FLOW_BUILD)/4_2_hold.odb: constraints/capture.sdc constraints/shift.sdc
@@ -53,7 +60,7 @@ supply-sources: $(FLOW_BUILD)/2_2_grid.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
 hold: $(FLOW_BUILD)/4_2_hold.odb
 route: $(FLOW_BUILD)/5_1_route.odb
-eco: $(FLOW_BUILD)/5_4_eco_hold.odb
+eco: $(FLOW_BUILD)/5_5_eco_slew.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 # GDS: the final DEF with the kit's layouts, then the seal ring and fill

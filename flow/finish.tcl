@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The stage reads the routed database after the ECO's final sessions; FINISH_INPUT=5_1_route
-# takes the route before the ECO, and 3_3_place tries the GDS steps on a placement
-set finish_input 5_4_eco_hold
+# The stage reads the routed database after the ECO's final sessions and its slew repeaters;
+# FINISH_INPUT=5_1_route takes the route before the ECO, and 3_3_place tries the GDS steps on a
+# placement
+set finish_input 5_5_eco_slew
 if {[info exists ::env(FINISH_INPUT)]} {
   set finish_input $::env(FINISH_INPUT)
 }
