@@ -107,3 +107,8 @@ route_30,ee8bc11,layout chain of signoff_30 from an empty build (14 threads),-0.
 eco_39,ee8bc11,ECO of signoff_30,0.100,,0.084,,0,,"as eco_38: slow session +0.113 on the estimates of 137 changed nets; one hold buffer in the fast session; final session met the margin in round 1 (func +0.100, capture +0.552), no swap; hold session +0.090/+0.084/+0.084 fast, nothing to repair; final netlist byte for byte the trial's"
 signoff_30,ee8bc11,sign-off (run of record of release 1.1: clean run from an empty build; every stage and the sign-off at one commit),0.100,0,0.084,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.100 slow (g_mem[11] owner_q to a_wen_q), capture +2.087, recovery +0.552, shift +1.667; hold +0.084 fast (capture, shift); capture port skew 1.062 ns; IR 0.329% at 87.3 mW; 2,119 hold buffers (2.6%); shift and BIST variants and every own step passed; bench runs 50 s"
 signoff_30_release,ee8bc11,release run on signoff_30's build (11 jobs),0.100,0,0.084,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 equal to runs/signoff.csv; 22:55 to 23:50; make views (7 min 35 s, every view read back) and make views-fault beside it"
+route_31,55ab245,layout chain of signoff_31 from an empty build (14 threads),-0.624,,0.150,0,0,,"ring reset repair; global route func -4.134 before repair, -0.624 after (engine 0 final_template to refine_go); detailed route 0 violations, 246 antenna nets, 0 after two rounds; 2 h 28 min to the GDS"
+eco_40,55ab245,ECO of signoff_31,0.063,,0.101,,0,,"slow session -3.104 on the extracted wires (a nor3_2 driving 0.472 pF toward SRAM 3's write data), -2.159 on the estimates of 2,244 changed nets; final session rounds -2.632, -0.141, +0.063 (72 and 14 repeaters); hold session +0.109/+0.101/+0.101 fast, nothing to repair; one o21ai_1 net left at 2.883 ns slew"
+signoff_31,55ab245,sign-off of route_31/eco_40 (run from an empty build),0.063,,,0,0,,"FAIL: electrical 25 of 28, five pins of net _048145_ at 2.883 ns slew against 2.507 (func, capture, shift); every other check that ended passed; lvs, goals and faults stopped unfinished at 05:25"
+eco_41,d6aa060,slew ECO stage 5_5_eco_slew on eco_40's database (14 threads),0.073,,,,0,,"one sg13g2_buf_8 beside _126928_; 4 cells added or moved, 8 nets routed, 0 violations, 0 antenna nets; 0 pins over a limit after; func +0.073, capture +0.319, shift +1.563 slow on its extraction"
+signoff_32,d6aa060,sign-off (run of record of release 1.2: stages to 5_4_eco_hold from signoff_31's build at 55ab245; the slew stage and every later stage and the sign-off at d6aa060),0.073,0,0.099,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.073 slow (g_mem[12] rdata to coef_update operand_d), capture +1.296, recovery +0.319, shift +1.563; hold +0.099 fast (capture, shift); capture port skew 0.960 ns; IR 0.329% at 87.6 mW; 2,061 hold buffers (2.5%); shift and BIST variants and every own step passed; bench runs 41 s"
