@@ -91,7 +91,11 @@ layout: it let a sample reset set ``overflow`` whenever the write side's
 overflow toggle was 1, because the synchronized toggle returned to 0 a cycle
 before the read side's clear.
 
-Left as found. After a sample reset the FIFO's
+Left as found. ring_rst_n asserts asynchronously, so a ring reset that falls
+within a flop's setup and hold window of the ring_clk edge at which an update
+issues can leave that edge's loads of the shadows and flags partial while it
+clears ``request_q``; the window is a flop's aperture once per access, and no
+layout or bench run measured it. After a sample reset the FIFO's
 write pointer and overflow toggle return to 0 before the read side's reset
 asserts, and the read side's gate closes in the cycle in which their
 synchronized copies can first change. If the pointer's synchronizer and the
