@@ -1,8 +1,8 @@
 # Slew ECO on the final route
 #
 # The final ECO session resizes each driver over a slew or capacitance limit, and leaves a
-# driver whose cell has no larger drive to repair_design. In run signoff_31 that left two
-# o21ai_1 nets at 2.883 ns of slew at the slow corner against the limit of 2.507 ns, on five
+# driver whose cell has no larger drive to repair_design. In run signoff_31 that left one
+# o21ai_1 net at 2.883 ns of slew at the slow corner against the limit of 2.507 ns, on five
 # pins, and sign-off's electrical check failed on them. This stage puts a repeater beside each
 # such driver, which takes the driver's whole load, routes the nets of the changed cells only,
 # extracts again and checks that no pin off the pads stays over a limit and that setup still
