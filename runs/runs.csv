@@ -112,3 +112,4 @@ eco_40,55ab245,ECO of signoff_31,0.063,,0.101,,0,,"slow session -3.104 on the ex
 signoff_31,55ab245,sign-off of route_31/eco_40 (run from an empty build),0.063,,,0,0,,"FAIL: electrical 25 of 28, five pins of net _048145_ at 2.883 ns slew against 2.507 (func, capture, shift); every other check that ended passed; lvs, goals and faults stopped unfinished at 05:25"
 eco_41,d6aa060,slew ECO stage 5_5_eco_slew on eco_40's database (14 threads),0.073,,,,0,,"one sg13g2_buf_8 beside _126928_; 4 cells added or moved, 8 nets routed, 0 violations, 0 antenna nets; 0 pins over a limit after; func +0.073, capture +0.319, shift +1.563 slow on its extraction"
 signoff_32,d6aa060,sign-off (run of record of release 1.2: stages to 5_4_eco_hold from signoff_31's build at 55ab245; the slew stage and every later stage and the sign-off at d6aa060),0.073,0,0.099,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.073 slow (g_mem[12] rdata to coef_update operand_d), capture +1.296, recovery +0.319, shift +1.563; hold +0.099 fast (capture, shift); capture port skew 0.960 ns; IR 0.329% at 87.6 mW; 2,061 hold buffers (2.5%); shift and BIST variants and every own step passed; bench runs 41 s"
+signoff_32_release,d6aa060,release run on signoff_32's build (11 jobs),0.073,0,0.099,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 equal to runs/signoff.csv; 06:16 to 07:13; make views (10 min 17 s, every view read back) and make views-fault ran before it, beside the main sign-off"

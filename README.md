@@ -30,8 +30,9 @@ func, capture and shift, with the shift and BIST power variants and every own
 check passing and `signoff/pending` empty (`runs/signoff.rst`). No input of
 the stages before `5_5_eco_slew` differs between the two commits; no clean
 run from an empty build folder at d6aa060 was made. The release run,
-`signoff run signoff/cocoon.toml --release` on that build, had not ended at
-this commit (`runs/signoff.rst`).
+`signoff run signoff/cocoon.toml --release` on that build after the main run,
+also ended in SIGNOFF PASS (31 checks passed, record 23 of 23 figures equal to
+`runs/signoff.csv`; frozen, rebuilt and levels not applicable).
 `make views` wrote and read back every hand-off view of that run, and
 `make pinout` and `make handoff-tables` wrote `doc/pinout.rst` and
 `doc/handoff_figures.rst` from it.
