@@ -216,7 +216,7 @@ with an empty HOME, passed all six steps on 4 threads at the lowest priority,
 beside signoff_32's sign-off steps and `make views`: lint 10 s, shift-phase
 proof 15 s, function 2,354 s, flow through global placement 584 s, early
 sign-off 122 s, SRAM input check 16 s. Later commits change only documents,
-records and generated tables.
+records, generated tables and one comment in `flow/eco_slew.tcl`.
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
