@@ -8,7 +8,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: ring fed by the core supply pads, Metal1 rails, TopMetal straps
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 -core_offsets 4.0 \
+# The ring's two sides are 14 um wide and 5 um apart: the kit's TM2.bR asks 5 um of space
+# beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and the
+# ring's TopMetal2 sides run the core's full width. The outer side keeps its place 37 um
+# outside the core, clear of the pads' rails.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 5.0 -core_offsets 4.0 \
   -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # TopMetal1 straps of 4 um. TopMetal1 is the only vertical layer that crosses the middle
@@ -38,13 +42,36 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# TopMetal2 obstructions beside the ring's inner sides
+# The router keeps the 2 um of TM2.b from the ring but knows nothing of TM2.bR; a 3.2 um
+# strip on the core side of each TopMetal2 ring side keeps signal wires 5.2 um from it.
+# Between the core edge and the inner side this blocks one TopMetal2 track at the top edge.
+set block [ord::get_db_block]
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set core_box [$block getCoreArea]
+set strip [ord::microns_to_dbu 3.2]
+set below {}
+set above {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2" || [$box getDX] < [$core_box dx]} continue
+      if {[$box yMax] <= [$core_box yMin] && ($below eq "" || [$box yMax] > [$below yMax])} { set below $box }
+      if {[$box yMin] >= [$core_box yMax] && ($above eq "" || [$box yMin] < [$above yMin])} { set above $box }
+    }
+  }
+}
+if {$below eq "" || $above eq ""} { utl::error FLW 46 "no TopMetal2 ring side below or above the core" }
+odb::dbObstruction_create $block $tm2 [$below xMin] [$below yMax] [$below xMax] [expr {[$below yMax] + $strip}]
+odb::dbObstruction_create $block $tm2 [$above xMin] [expr {[$above yMin] - $strip}] [$above xMax] [$above yMin]
+puts "flow: TopMetal2 obstructed 3.2 um beside the ring's two inner sides"
+
 # Straps from the core ring to the north supply pads
 # pdngen joins the ring to the east and west pads only; on the north edge the ring's top side
 # ends 3 um short of the pads' supply rails. Each north VDD pad gets two TopMetal2 stubs from
 # the ring's outer (VDD) side to its TopMetal2 vdd rail, over its TopMetal1 vss rail. Each
 # north VSS pad gets the VSS TopMetal1 straps under it carried on to its TopMetal1 vss rail,
 # which lies nearer the core than its vdd rail.
-set block [ord::get_db_block]
 set core_top [[$block getCoreArea] yMax]
 proc rail_box {pad pin layer} {
   if {[$pad getOrient] ne "MX"} { utl::error FLW 45 "[$pad getName] is not mirrored as a north pad" }

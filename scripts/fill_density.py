@@ -54,11 +54,13 @@ if not inside.bbox().contains(outlines.bbox().p1) or not inside.bbox().contains(
 free = inside - outlines.sized(um(1.5))
 print(f"fill: {free.area() * dbu * dbu / 1e6:.3f} mm2 free of instances")
 
-# Fill Activ squares with GatPoly bars over them, overlapped as in the kit's own fill
+# Fill Activ blocks with GatPoly bars across them, as in the kit's own fill: each bar ends
+# 0.25 um beyond its block (GFil.j asks an end cap of 0.18 um) and 0.9 um from the next bar
+# (GFil.c asks 0.8 um); the blocks stand 1.4 and 1.0 um apart (AFil.b asks 0.42 um).
 pitch = um(5.6)
 front = layout.create_cell("cocoon_fill_front")
-front.shapes(layer(1, 22)).insert(pya.Box(um(0.5), um(0.5), um(5.1), um(5.1)))
-front.shapes(layer(5, 22)).insert(pya.Box(um(0.5), um(1.3), um(5.1), um(4.3)))
+front.shapes(layer(1, 22)).insert(pya.Box(um(0.7), um(0.5), um(4.9), um(5.1)))
+front.shapes(layer(5, 22)).insert(pya.Box(um(0.45), um(1.3), um(5.15), um(4.3)))
 top_cell.fill_region(free, front.cell_index(), pya.Box(0, 0, pitch, pitch), None)
 print(f"fill: Activ {filled(1):.3f} mm2, GatPoly {filled(5):.3f} mm2")
 
