@@ -927,9 +927,17 @@ def host():
 
     # Write a template word just after each snippet's last word, across the refinement's window
     # Engine 0 gets writes into T0, engine 1 into T7, the lowest and highest template macro.
+    # Each write: group, delay after the snippet's last word (ns), macro, chunk, and the macro
+    # and chunk read back with it.
+    writes = [(g, -200.0 + 50.0 * k, 0, 0, 0, 1) for k, g in enumerate([g for g in range(1, 32, 2) if g != 21][:12])]
+    writes += [(g, -200.0 + 150.0 * k, 3, 0, 3, 1) for k, g in enumerate([34, 47, 52, 63])]
+    # Engine 1 inside its write-back window: chunk 0 before its write-back, and chunk 3
+    writes += [(40, 100.0, 3, 0, 3, 1), (57, 150.0, 3, 3, 3, 2)]
+    # Engine 1's macro T4 at the word of engine 0's refinement of group 27 (same group index,
+    # template and chunk), which engine 0 must leave alone: engine 0's chunk 0 is read back
+    writes += [(27, 100.0, 4, 0, 0, 0)]
     events = []
-    groups = [g for g in range(1, 32, 2) if g != 21][:12] + [34, 47, 52, 63]
-    for k, group in enumerate(groups):
+    for k, (group, delay, macro, chunk, read_macro, read_chunk) in enumerate(writes):
         crossing = 8 + 3 * k
         wave = k % 4
         c.spike(crossing - 8, group, waves[wave])
@@ -938,24 +946,26 @@ def host():
     c.spike(10, 21, waves[1])
     c.require(21, 18, 1)
     c.stream(31 + 3 * len(events) + 4)
-    for k, (group, crossing, wave) in enumerate(events):
+    places = []
+    for k, ((group, crossing, wave), write) in enumerate(zip(events, writes)):
+        _, delay, macro, chunk, read_macro, read_chunk = write
         last = (crossing + 23) * 256 + 4 * group + 3
-        macro = 0 if group < 32 else 3
-        delay = -200.0 + 50.0 * k if k < 12 else -200.0 + 150.0 * (k - 12)
         c.wait_word(last - 600)
         c.access()
         place_access(c, c.word_time(last) + delay)
-        mem, addr = Chip.template_word(group, wave, 0)[macro]
+        if macro < 4:
+            mem, addr = Chip.template_word(group, wave, chunk)[macro]
+        else:
+            mem, addr = Chip.template_word(group + 32, wave, chunk)[macro - 4]
         c.access(op=2, mem=mem, addr=addr, data=0x0102030405060708 * (k + 1) & 0x7F7F7F7F7F7F7F7F,
                  report_word=last)
+        if k < 12 and k % 2:
+            continue
+        places.append((mem, addr))
+        places.append(Chip.template_word(group, wave, read_chunk)[read_macro])
     c.wait_idle()
 
     # Read back written and refined words
-    places = []
-    for group, crossing, wave in events[:12:2] + events[12:]:
-        macro = 0 if group < 32 else 3
-        places.append(Chip.template_word(group, wave, 0)[macro])
-        places.append(Chip.template_word(group, wave, 1)[macro])
     places.append(Chip.template_word(21, 1, 2)[1])
     read_back(c, places, alternatives=True)
     c.expect_status(STATUS["refine_cancel"] | STATUS["update_lost"], STATUS["refine_cancel"])

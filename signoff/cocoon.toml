@@ -94,6 +94,13 @@ patch = "tests/faults/bist_compare_off.patch"
 command = "make bench-probes"
 says = "FAIL bist_stuck"
 
+# The host case fails when the host's template write loses its engine bit: engine 1 writes its
+# refined chunk over the host's word, and engine 0 drops its own chunk for a write into engine 1's macro
+[[fault]]
+name = "host_template_engine"
+patch = "tests/faults/host_template_engine.patch"
+fails = "bench"
+
 # The shift phase proof fails on the counter that runs on in capture
 [[fault]]
 name = "phase_runs_in_capture"

@@ -151,6 +151,19 @@ ring-take-fault: $(TAKE_FAULT_DIR)/obj/cocoon_tb
 	    || { echo "$@: no register change during an open take in $(TAKE_FAULT_LOG)"; exit 1; }
 	@echo "$@: the shadows that changed while the core took the returned toggle were caught"
 
+# The host case's template writes must reach the engine whose macro they write: with the
+# engine bit of the host's template write cut (tests/faults/host_template_engine.patch), engine 1
+# keeps its refined chunk over the host's word and engine 0 drops its own chunk for a write into
+# engine 1's macro
+HOST_FAULT_DIR := $(BENCH_FAULT_DIR)/host_template_engine
+
+.PHONY: host-template-fault
+host-template-fault: $(HOST_FAULT_DIR)/obj/cocoon_tb
+	$(call bench_must_fail,$(HOST_FAULT_DIR),host,,memory read)
+	@test $$(grep -c "ERROR memory read" $(HOST_FAULT_DIR)/host.log) -eq 2 \
+	  || { echo "$@: not the two template words of the window writes"; exit 1; }
+	@echo "$@: both engines' window writes were caught"
+
 # Write the stimulus and expected results again from the model
 bench-cases:
 	python3 model/make_cases.py
