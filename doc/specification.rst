@@ -828,7 +828,12 @@ Power grid and IR drop
 
 Routing uses Metal1 to TopMetal2. The core grid is a ring on TopMetal1 and
 TopMetal2, with vertical TopMetal1 and horizontal TopMetal2 straps (the layers'
-preferred directions). The pad cells' supply rails are on VDD, VSS, IOVDD and
+preferred directions). The ring's VDD and VSS sides are 14 um wide and 5 um
+apart, the space that the kit's TM2.bR asks beside a TopMetal2 line wider than
+5 um over a parallel run of more than 50 um, and a TopMetal2 routing
+obstruction 3.2 um wide on the core side of each TopMetal2 ring side keeps
+routed wires 5.2 um from it. The TopMetal2 straps are 4.8 um wide, under the
+rule's width. The pad cells' supply rails are on VDD, VSS, IOVDD and
 IOVSS, and TopMetal2 straps join the core ring to the pad ring along the east
 and west edges. The ring's top side ends 3 um short of the north pads' rails,
 so the north VDD pad gets two TopMetal2 stubs, 20 um wide, from the ring's outer

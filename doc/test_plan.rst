@@ -135,11 +135,15 @@ Runs
      - Loads coefficients and templates through the ring and reads them back,
        reads back the configuration, loads a held group's template by single
        writes, and writes a template word 0 to 44 cycles after the last words
-       of twelve snippets on engine 0 (into T0) and four on engine 1 (into
-       T7), across the window of their refinements. The words read back must
+       of twelve snippets on engine 0 (into T0) and six on engine 1 (into
+       T7), across the window of their refinements; two of engine 1's writes
+       (chunk 0 of group 40, chunk 3 of group 57) land after its accept and
+       before that chunk's write-back. One more write goes into engine 1's T4
+       at the word of engine 0's refinement of group 27 (the same group index,
+       template and chunk) while engine 0 refines it. The words read back must
        hold the host's data, refined by one step where the write landed before
        the refinement read the chunk again, and the other chunks must be
-       refined.
+       refined; group 27's chunk 0 in engine 0's macros must be refined.
        ``refine_cancel`` must be 0 before these writes, 1 after them, and 0
        again after ``clear_flags``.
    * - update
@@ -469,6 +473,15 @@ runs ring_reset_cfg with seed 1 and passes only when the run fails with a
 change during an open take of request level 0. On that ring 76 changes were
 counted in the 384 trials, while the configuration checks of the same run
 passed; on the mended RTL the run passes with none.
+
+``make host-template-fault`` builds the bench on a copy of the RTL patched with
+``tests/faults/host_template_engine.patch``, in which the host's template write
+names its macro by the two low bits of the memory number, so that every
+template write looks like one into T0 to T3, and runs host. The target passes
+only when the run fails on two words read back: group 40's chunk 0 in T7, which
+engine 1 overwrites with its refined chunk, and group 27's chunk 0 in T0, which
+engine 0 leaves unrefined for the write into T4. Sign-off's faults check plants
+the same patch and requires its bench check to fail.
 
 The RTL has no delays, so the simulator orders a reset and a clock edge of the
 same time step, and all bits of a register see the reset at the same moment.

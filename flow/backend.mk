@@ -115,7 +115,7 @@ FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
 RELEASE ?=
 SIGNOFF_STEPS := signoff-main $(if $(RELEASE),signoff-release) signoff-shift signoff-bist check-floorplan \
                  check-floorplan-pins-fault check-chains check-hold-area sim-scan-final sim-capture-final \
-                 xcheck-final bist-final latency-final
+                 xcheck-final bist-final latency-final drc-windows drc-windows-fault
 SIGNOFF_JOBS ?= 4
 RECORD ?=
 .PHONY: signoff $(SIGNOFF_STEPS) signoff-release
@@ -141,6 +141,23 @@ signoff-shift:
 signoff-bist:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D variant=bist -D workload=bist \
 	  -D power_from=bist_start_ns -D power_to=bist_end_ns --out $(BUILD)/signoff/cocoon-bist -j $(THREADS)
+
+# The kit's main deck (recommended rules on) and maximal deck (fill rules) on windows of the
+# GDS, and TM2.bR over the whole die; sign-off leaves the maximal deck out on this die. The
+# fault case, a window of planted GFil.j and TM2.bR faults, must fail with both rules named.
+DRC_WINDOWS_JOBS ?= 4
+.PHONY: drc-windows drc-windows-fault
+drc-windows: $(FLOW_BUILD)/6_final.gds
+	python3 scripts/drc_windows.py $< $(BUILD)/drc_windows --jobs $(DRC_WINDOWS_JOBS)
+drc-windows-fault:
+	@rm -rf $(BUILD)/drc_windows_fault && mkdir -p $(BUILD)/drc_windows_fault
+	@python3 scripts/drc_windows.py - $(BUILD)/drc_windows_fault --plant > $(BUILD)/drc_windows_fault.log 2>&1; \
+	  status=$$?; cat $(BUILD)/drc_windows_fault.log; \
+	  test $$status -eq 1 || { echo "$@: the planted window did not fail (exit $$status)"; exit 1; }; \
+	  for rule in "kit GFil.j" "kit TM2.bR" "own TM2.bR"; do \
+	    grep -q "^  $$rule " $(BUILD)/drc_windows_fault.log || { echo "$@: no $$rule marker"; exit 1; }; \
+	  done
+	@echo "$@: the planted GFil.j and TM2.bR faults were caught"
 
 # Hold buffers under 10% of the cell area; the check must fail on a netlist made mostly of them
 check-hold-area: $(FINAL_NETLIST)
