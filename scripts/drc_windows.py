@@ -4,8 +4,10 @@
 # (sg13g2_maximal.drc, which holds the fill rules such as GFil.j), which had not ended after
 # 85 minutes on this die; this check runs the kit's run_drc.py, main deck with its recommended
 # rules (TM2.bR among them) and maximal deck, on windows of the final GDS. Each window is cut
-# with a margin, and a marker counts when it reaches into the window itself, so that shapes cut
-# at the margin's edge count for nothing. Density rules need the whole die and are left out;
+# with a margin, and a marker counts when it reaches into the window itself and does not touch
+# the cut line, so that shapes cut at the margin's edge count for nothing. Off-grid markers
+# wholly inside one of the kit's SRAMs or pad cells are the kit's own drawing (sign-off takes
+# those cells as black boxes) and are counted apart. Density rules need the whole die and are left out;
 # sign-off runs them. Every marker that counts is listed, and any one fails the check.
 #
 #   python3 scripts/drc_windows.py GDS OUT_DIR [--jobs N] [--only NAME,...]
@@ -26,7 +28,7 @@ import klayout.db as db
 
 # Windows: name, centre x and y (um), side (um), and what the window holds
 WINDOWS = [
-    ("south_west_corner", 60.0, 60.0, 150.0,
+    ("south_west_corner", 95.0, 95.0, 150.0,
      "seal ring corner, corner pad edge and the fill between them"),
     ("ring_south", 1959.12, 338.6, 150.0,
      "both TopMetal2 sides of the core ring on the south edge, pad inner edges, core margin"),
@@ -42,11 +44,14 @@ WINDOWS = [
      "standard cells, signal routing and metal fill between the TopMetal straps"),
 ]
 MARGIN = 15.0
+# A marker that reaches the cut line comes from a shape that the cut made, and counts for nothing
+CUT = 0.002
 KIT_DRC = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                        "ihp-sg13g2/libs.tech/klayout/tech/drc")
 DECKS = (("main", "KLayout DRC run for tables 'main' completed"),
          ("sg13g2_maximal", "KLayout DRC run for maximum ruleSet completed"))
 PAD_CELL = re.compile(r"^(sg13g2_(IOPad|Corner|Filler)|bondpad)")
+KIT_MACRO = re.compile(r"^RM_IHPSG13_")
 NUMBER_PAIR = re.compile(r"(-?\d+(?:\.\d*)?(?:e-?\d+)?),(-?\d+(?:\.\d*)?(?:e-?\d+)?)")
 
 
@@ -101,12 +106,14 @@ def cut(gds, top, windows, out_dir):
         options.add_cell(clipped.cell_index())
         layout.write(os.path.join(out_dir, f"{name}.gds"), options)
         names[name] = clipped.name
-    return names, tm2_wide_spacing(layout, cell)
+    kit_cells = [instance.dbbox() for instance in cell.each_inst()
+                 if KIT_MACRO.match(instance.cell.name) or PAD_CELL.match(instance.cell.name)]
+    return names, tm2_wide_spacing(layout, cell), kit_cells
 
 
 def plant(out_dir):
     """A window of planted faults alone: fill cells whose GatPoly bar ends flush with its Activ
-    block (GFil.j), and two 15 um TopMetal2 lines 3 um apart over 120 um (TM2.bR)"""
+    block (GFil.j), and two 15 um TopMetal2 lines 3 um apart over 100 um (TM2.bR)"""
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("window_planted")
@@ -119,11 +126,11 @@ def plant(out_dir):
     # A 15 um line with a 2 um line 3 um below it (the kit's deck sees this pair) and another
     # 15 um line 3 um above it (only the whole-die measure sees that pair)
     metal = layout.layer(134, 0)
-    top.shapes(metal).insert(db.DBox(0.0, 60.0, 120.0, 75.0))
-    top.shapes(metal).insert(db.DBox(0.0, 78.0, 120.0, 93.0))
-    top.shapes(metal).insert(db.DBox(0.0, 55.0, 120.0, 57.0))
+    top.shapes(metal).insert(db.DBox(10.0, 60.0, 110.0, 75.0))
+    top.shapes(metal).insert(db.DBox(10.0, 78.0, 110.0, 93.0))
+    top.shapes(metal).insert(db.DBox(10.0, 55.0, 110.0, 57.0))
     layout.write(os.path.join(out_dir, "planted.gds"))
-    return {"planted": "window_planted"}, tm2_wide_spacing(layout, top)
+    return {"planted": "window_planted"}, tm2_wide_spacing(layout, top), []
 
 
 def run_window(name, out_dir, topcell):
@@ -181,7 +188,7 @@ def main():
     os.makedirs(args.out_dir, exist_ok=True)
     if not args.plant and not os.path.isfile(args.gds):
         sys.exit(f"drc-windows: ERROR no GDS {args.gds}")
-    tops, (die_pairs, pad_pairs) = plant(args.out_dir) if args.plant else cut(args.gds, args.top, windows, args.out_dir)
+    tops, (die_pairs, pad_pairs), kit_cells = plant(args.out_dir) if args.plant else cut(args.gds, args.top, windows, args.out_dir)
 
     failed = []
     counted_total = 0
@@ -197,8 +204,11 @@ def main():
         run_dir = os.path.join(args.out_dir, name)
         half = side / 2.0
         inner = (x - half, y - half, x + half, y + half)
+        outer = (x - half - MARGIN, y - half - MARGIN, x + half + MARGIN, y + half + MARGIN)
         counted = []
         edge = 0
+        at_cut = 0
+        kit_grid = 0
         problems = []
         # The runner merges both decks' reports into one; each deck's log must show its end
         for deck, ended in DECKS:
@@ -213,12 +223,18 @@ def main():
                 for category, (x0, y0, x1, y1) in markers(report):
                     if x1 < inner[0] or x0 > inner[2] or y1 < inner[1] or y0 > inner[3]:
                         edge += 1
+                    elif min(abs(x0 - outer[0]), abs(y0 - outer[1]), abs(x1 - outer[2]), abs(y1 - outer[3])) < CUT:
+                        at_cut += 1
+                    elif "Offgrid" in category and any(box.contains(db.DPoint(x0, y0)) and box.contains(db.DPoint(x1, y1))
+                                                       for box in kit_cells):
+                        kit_grid += 1
                     else:
                         counted.append(("kit", category, x0, y0, x1, y1))
             except (ElementTree.ParseError, ValueError) as error:
                 problems.append(str(error))
         line = (f"drc-windows: {name} ({holds}) at ({x:.2f}, {y:.2f}) um, {side:.0f} um: "
-                f"{len(counted)} markers, {edge} in the margin only, {seconds:.0f} s")
+                f"{len(counted)} markers, {edge} in the margin only, {at_cut} on the cut, "
+                f"{kit_grid} off-grid points inside the kit's SRAMs and pad cells, {seconds:.0f} s")
         print(line)
         for deck, category, x0, y0, x1, y1 in counted:
             print(f"  {deck} {category} ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
