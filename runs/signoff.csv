@@ -7,16 +7,16 @@ cocoon-main,bench_dropped_samples,0
 cocoon-main,bench_shift_end_ns,41236
 cocoon-main,bench_shift_start_ns,1229
 cocoon-main,bench_trigger_latency_cycles,24
-cocoon-main,cell_area_um2,1.38825e+06
+cocoon-main,cell_area_um2,1.37742e+06
 cocoon-main,core_area_um2,5.4523e+06
 cocoon-main,die_area_um2,9.50208e+06
 cocoon-main,excepted_endpoints,1952
 cocoon-main,exceptions,17
-cocoon-main,hold_slack_ns,0.099045
+cocoon-main,hold_slack_ns,0.107845
 cocoon-main,max_delays_ns,8.51
 cocoon-main,period_ns,8.51
-cocoon-main,power_mw,87.5948
-cocoon-main,setup_slack_ns,0.073389
+cocoon-main,power_mw,87.5975
+cocoon-main,setup_slack_ns,0.113632
 cocoon-main,synth_cells,68135
 cocoon-main,timed_endpoints,58364
-cocoon-main,wire_length_um,7.35626e+06
+cocoon-main,wire_length_um,7.35521e+06
