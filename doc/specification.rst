@@ -848,7 +848,7 @@ The specification's limit is a static drop of at most 2% per rail at 1.25 times
 the power of each workload. Static drop is linear in current, so the limit at
 the measured power is 2% / 1.25 = 1.6%, which is 19.2 mV at the typical 1.2 V.
 It is read at the typical corner with the supply pads as sources, for three
-workloads. The figures below are from sign-off run signoff_32 (release 1.2).
+workloads. The figures below are from sign-off run signoff_33 (release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -859,13 +859,13 @@ workloads. The figures below are from sign-off run signoff_32 (release 1.2).
      - Worst drop per rail
    * - Functional burst (every group at its refractory limit, updates running)
      - 87.6 mW
-     - 0.329% (3.94 mV)
+     - 0.331% (3.97 mV)
    * - Random-fill shift
-     - 44.4 mW
-     - 0.140% (1.68 mV)
+     - 44.3 mW
+     - 0.142% (1.70 mV)
    * - BIST, all four sessions (the whole run; the heaviest session alone was not measured)
-     - 97.4 mW
-     - 0.358% (4.29 mV)
+     - 97.5 mW
+     - 0.361% (4.33 mV)
 
 The chip is flat, so the whole budget belongs to this one level.
 
@@ -914,7 +914,7 @@ after the last word would take about 50 cycles and miss the target.
 
 The testbench drives the last word at 0 ns and at 55 ns after the rising edge
 and reports the larger count, 24 cycles on the RTL against the budget's 32
-and the target's 48 (run signoff_32). ``make latency-final``
+and the target's 48 (run signoff_33). ``make latency-final``
 runs the same cases on the final netlist without gate or wire delays, so it
 shows that the netlist keeps the RTL's cycle count; the pads' own timing is
 left to static timing.

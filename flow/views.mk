@@ -101,7 +101,7 @@ views-fault: $(VIEWS)/cocoon.lef $(VIEWS)/cocoon_fast.spef $(VIEWS)/cocoon.v \
 # Pad table and sign-off figures for the integration notes
 # HANDOFF_RUN names the run and commit that wrote the database and the sign-off output, for
 # the tables' captions. Renew it with the run of record.
-HANDOFF_RUN ?= run signoff_32 at commit d6aa060
+HANDOFF_RUN ?= run signoff_33 at commit 17927d5
 SIGNOFF_OUT ?= $(BUILD)/signoff
 .PHONY: pinout handoff-tables
 pinout: $(VIEWS_FROM)/6_final.odb scripts/pinout.py

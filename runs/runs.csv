@@ -113,3 +113,7 @@ signoff_31,55ab245,sign-off of route_31/eco_40 (run from an empty build),0.063,,
 eco_41,d6aa060,slew ECO stage 5_5_eco_slew on eco_40's database (14 threads),0.073,,,,0,,"one sg13g2_buf_8 beside _126928_; 4 cells added or moved, 8 nets routed, 0 violations, 0 antenna nets; 0 pins over a limit after; func +0.073, capture +0.319, shift +1.563 slow on its extraction"
 signoff_32,d6aa060,sign-off (run of record of release 1.2: stages to 5_4_eco_hold from signoff_31's build at 55ab245; the slew stage and every later stage and the sign-off at d6aa060),0.073,0,0.099,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty; func setup +0.073 slow (g_mem[12] rdata to coef_update operand_d), capture +1.296, recovery +0.319, shift +1.563; hold +0.099 fast (capture, shift); capture port skew 0.960 ns; IR 0.329% at 87.6 mW; 2,061 hold buffers (2.5%); shift and BIST variants and every own step passed; bench runs 41 s"
 signoff_32_release,d6aa060,release run on signoff_32's build (11 jobs),0.073,0,0.099,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 equal to runs/signoff.csv; 06:16 to 07:13; make views (10 min 17 s, every view read back) and make views-fault ran before it, beside the main sign-off"
+route_32,47eea0b,layout chain of signoff_33 from an empty build (14 threads),-3.201,,0.150,0,0,,"ring sides 14 um wide and 5 um apart with TopMetal2 obstructions beside the inner sides; fill bars with 0.25 um end caps; global route (flow.sdc) -4.740 before repair, -3.201 after (one a221oi_1 driving 0.380 pF toward SRAM 10's address); mode report func -0.068 on the same database; detailed route 0 violations, 217 antenna nets, 0 after two rounds; 2 h 27 min to the GDS"
+eco_42,47eea0b,ECO and slew stage of signoff_33,0.114,,0.108,,0,,"slow session -1.197 on the extracted wires, -0.149 on estimates; final session rounds -0.503, +0.114 (18 repeaters); hold session +0.108/+0.108/+0.114 fast, nothing to repair; slew stage three buf_8, 0 pins over a limit after"
+signoff_33,17927d5,sign-off (run of record of release 1.3: every stage from an empty build at 47eea0b; the sign-off steps at 17927d5),0.114,0,0.108,0,0,,"SIGNOFF PASS: 30 checks passed, pending empty, faults 6 of 6; func setup +0.114 slow (u_ingress.read_binary[1] to g_mem[13] a_din_q), capture +1.352, recovery +0.148, shift +1.612; hold +0.108 fast; capture port skew 0.940 ns; IR 0.331% at 87.6 mW; 2,158 hold buffers (2.6%); shift and BIST variants and every own step but drc-windows passed (its corner window left the die); make drc-windows at 82e40c3 on the same GDS passed, 0 markers in 7 windows, 0 TM2.bR pairs over the die; bench runs 69 s"
+signoff_33_release,17927d5,release run on signoff_33's build (11 jobs),0.114,0,0.108,0,0,,"SIGNOFF PASS: 31 checks passed, record 23 of 23 equal to runs/signoff.csv; 19:19 to 20:08; make views (7 min 26 s, every view read back) and make views-fault ran beside it"
