@@ -222,7 +222,8 @@ records), with an empty HOME, passed all six steps on 3 threads at the lowest
 priority, beside signoff_33's release run and `make views`: lint 1 s,
 shift-phase proof 0 s, function 1,610 s, flow through global placement 569 s,
 early sign-off 120 s, SRAM input check 15 s. Later commits change only
-documents, records and generated tables.
+documents, records, the generated tables and the run named in their captions
+(`HANDOFF_RUN` in `flow/views.mk`).
 
 `THREADS` (default 8) sets the thread count of every tool; results repeat
 exactly only at a fixed count.
